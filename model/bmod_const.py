@@ -1,0 +1,168 @@
+"""Fixed constants of the modulator bank, shared by the reference model and the RTL package."""
+
+import math
+import sys
+
+SYMBOL_RADIUS = 1024
+APSK_GAMMA = 3.15
+RRC_ROLLOFF = 0.25
+SPANS = (12, 16, 20)
+PROTOTYPE_TAPS = 64
+PROTOTYPE_KAISER_BETA = 5.0
+
+
+def round_half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+# MAPPER TABLES
+
+def qpsk_table():
+    amplitude = round_half_up(SYMBOL_RADIUS / math.sqrt(2.0))
+    table = []
+    for index in range(16):
+        i_sign = 1 - 2 * ((index >> 1) & 1)
+        q_sign = 1 - 2 * (index & 1)
+        table.append((i_sign * amplitude, q_sign * amplitude))
+    return table
+
+
+PSK8_ANGLES = {0: 1, 1: 0, 2: 4, 3: 5, 4: 2, 5: 7, 6: 3, 7: 6}   # label: angle in units of pi/4
+
+
+def psk8_table():
+    table = []
+    for index in range(16):
+        angle = PSK8_ANGLES[index & 7] * math.pi / 4.0
+        table.append((round_half_up(SYMBOL_RADIUS * math.cos(angle)),
+                      round_half_up(SYMBOL_RADIUS * math.sin(angle))))
+    return table
+
+
+# 16APSK 4+12: labels 12 to 15 on the inner ring, 0 to 11 on the outer ring.
+# Outer positions run counter-clockwise from pi/12 in steps of pi/6, inner ones from pi/4 in steps of pi/2.
+APSK_OUTER_LABELS = [4, 0, 8, 10, 2, 6, 7, 3, 11, 9, 1, 5]
+APSK_INNER_LABELS = [12, 14, 15, 13]
+
+
+def apsk16_table():
+    table = [None] * 16
+    inner_radius = SYMBOL_RADIUS / APSK_GAMMA
+    for position, label in enumerate(APSK_OUTER_LABELS):
+        angle = math.pi / 12.0 + position * math.pi / 6.0
+        table[label] = (round_half_up(SYMBOL_RADIUS * math.cos(angle)),
+                        round_half_up(SYMBOL_RADIUS * math.sin(angle)))
+    for position, label in enumerate(APSK_INNER_LABELS):
+        angle = math.pi / 4.0 + position * math.pi / 2.0
+        table[label] = (round_half_up(inner_radius * math.cos(angle)),
+                        round_half_up(inner_radius * math.sin(angle)))
+    return table
+
+
+def mapper_tables():
+    """Index by modulation code 1 to 3, then by 4-bit symbol index."""
+    return {1: qpsk_table(), 2: psk8_table(), 3: apsk16_table()}
+
+
+# RRC INTERPOLATOR
+
+def rrc(t, beta=RRC_ROLLOFF):
+    if abs(t) < 1e-12:
+        return 1.0 - beta + 4.0 * beta / math.pi
+    if abs(abs(t) - 1.0 / (4.0 * beta)) < 1e-12:
+        return beta / math.sqrt(2.0) * ((1.0 + 2.0 / math.pi) * math.sin(math.pi / (4.0 * beta))
+                                        + (1.0 - 2.0 / math.pi) * math.cos(math.pi / (4.0 * beta)))
+    numerator = math.sin(math.pi * t * (1.0 - beta)) + 4.0 * beta * t * math.cos(math.pi * t * (1.0 + beta))
+    denominator = math.pi * t * (1.0 - (4.0 * beta * t) ** 2)
+    return numerator / denominator
+
+
+def rrc_taps(span):
+    """2*span taps at two samples per symbol, tap span at t = 0, even taps summing to 2**14."""
+    raw = [rrc((i - span) / 2.0) for i in range(2 * span)]
+    scale = 16384.0 / sum(raw[0::2])
+    return [round_half_up(scale * value) for value in raw]
+
+
+# CHANNELIZER
+
+def twiddle(exponent):
+    """W16^e for the inverse transform, 14 fractional bits."""
+    angle = 2.0 * math.pi * exponent / 16.0
+    return (round_half_up(16384.0 * math.cos(angle)), round_half_up(16384.0 * math.sin(angle)))
+
+
+def bessel_i0(x):
+    total, term, k = 1.0, 1.0, 1
+    while term > 1e-12 * total:
+        term *= (x / (2.0 * k)) ** 2
+        total += term
+        k += 1
+    return total
+
+
+def prototype_taps():
+    """64-tap synthesis prototype: Kaiser-windowed sinc, cutoff at half the channel spacing, each branch near 2**14."""
+    count = PROTOTYPE_TAPS
+    raw = []
+    for i in range(count):
+        t = (i - (count - 1) / 2.0) / 16.0
+        sinc = 1.0 if t == 0 else math.sin(math.pi * t) / (math.pi * t)
+        ratio = 2.0 * i / (count - 1) - 1.0
+        window = bessel_i0(PROTOTYPE_KAISER_BETA * math.sqrt(1.0 - ratio * ratio)) / bessel_i0(PROTOTYPE_KAISER_BETA)
+        raw.append(sinc * window)
+    scale = 16.0 * 16384.0 / sum(raw)
+    return [round_half_up(scale * value) for value in raw]
+
+
+def rotation(index):
+    """exp(j*pi*n/16), the half-channel offset, 14 fractional bits."""
+    angle = math.pi * index / 16.0
+    return (round_half_up(16384.0 * math.cos(angle)), round_half_up(16384.0 * math.sin(angle)))
+
+
+def quarter_wave_table():
+    """The table that the host writes: cos in bits 31:16, sin in bits 15:0."""
+    words = []
+    for k in range(256):
+        angle = (k + 0.5) * (math.pi / 2.0) / 256.0
+        cosine = round_half_up(32767.0 * math.cos(angle))
+        sine = round_half_up(32767.0 * math.sin(angle))
+        words.append(((cosine & 0xFFFF) << 16) | (sine & 0xFFFF))
+    return words
+
+
+# SYSTEMVERILOG PACKAGE
+
+def _sv_array(name, width, values):
+    body = ", ".join(f"-{width}'sd{-v}" if v < 0 else f"{width}'sd{v}" for v in values)
+    return f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};\n"
+
+
+def package_text():
+    lines = ["// Generated by model/bmod_const.py; do not edit. Run: python3 model/bmod_const.py rtl/bmod_const_pkg.sv\n",
+             "package bmod_const_pkg;\n\n"]
+    tables = mapper_tables()
+    for code, name in ((1, "QPSK"), (2, "PSK8"), (3, "APSK16")):
+        lines.append(_sv_array(f"MAP_{name}_I", 12, [point[0] for point in tables[code]]))
+        lines.append(_sv_array(f"MAP_{name}_Q", 12, [point[1] for point in tables[code]]))
+    lines.append("\n")
+    for span in SPANS:
+        lines.append(_sv_array(f"RRC_TAPS_{span}", 16, rrc_taps(span)))
+    lines.append("\n")
+    lines.append(_sv_array("TWIDDLE_COS", 16, [twiddle(e)[0] for e in range(16)]))
+    lines.append(_sv_array("TWIDDLE_SIN", 16, [twiddle(e)[1] for e in range(16)]))
+    lines.append(_sv_array("PROTOTYPE_TAPS", 16, prototype_taps()))
+    lines.append(_sv_array("ROTATION_COS", 16, [rotation(n)[0] for n in range(32)]))
+    lines.append(_sv_array("ROTATION_SIN", 16, [rotation(n)[1] for n in range(32)]))
+    lines.append("\nendpackage\n")
+    return "".join(lines)
+
+
+if __name__ == "__main__":
+    text = package_text()
+    if len(sys.argv) > 1:
+        with open(sys.argv[1], "w") as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
