@@ -178,6 +178,10 @@ Addresses are byte addresses on ``ahb_haddr[15:0]``. All registers are on the co
      - ``ID``
      - RO, hclk side
      - 0x626D6F64. Reachable during a core reset.
+   * - 0x0024
+     - ``FSTATUS``
+     - RO, hclk side
+     - bit 0 ``CORE_RESET``: the core is in reset, as seen through a two-stage synchronizer on ``hclk``
    * - 0x1000 + 8e (+4)
      - ``PLAN0[e]``
      - RW
@@ -226,9 +230,11 @@ Order of requests that meet on one resource
    * - swap request and host write
      - The swap takes place when the broadcaster starts to fetch slot 0. A host write to a bank after the swap request goes to that bank, whichever is active then. The host waits for ``SWAP_PENDING`` to fall before it writes the bank that was active.
    * - AHB access during a core reset
-     - ERROR for core-side addresses. ``ID`` answers.
-   * - AHB access in the first ``hclk`` cycle after the core leaves reset
-     - It is held in wait states until the core side has left reset and then completes normally.
+     - ERROR for core-side addresses. ``ID`` and ``FSTATUS`` answer.
+   * - AHB access in the first ``hclk`` cycle after ``rst_n`` rises
+     - ERROR for core-side addresses, because ``FSTATUS.CORE_RESET`` stays 1 for at least 2 and at most 4 ``hclk`` cycles after ``rst_n`` rises. The first access that starts after ``CORE_RESET`` has fallen completes normally.
+   * - a core-side access in flight when ``rst_n`` falls
+     - It ends with ERROR. Whether a plan or table write in flight reached its SRAM is undefined, so the host writes it again.
    * - AHB access in the first ``hclk`` cycle after a fabric reset
      - Accepted. A core-side access waits for the core half to be idle, then completes normally.
 
@@ -244,7 +250,7 @@ A bank swap requested with ``SWAP`` takes place when the broadcaster starts to f
 Underflow
 ---------
 
-An active carrier whose queue is empty when a symbol is due sends a zero symbol and sets its underflow flag. The carrier counts the symbols it has missed, and discards that many symbols from its queue as they arrive, so later bursts keep their alignment. Discards take place at the carrier's samples in which no symbol is due. A carrier that is off reads nothing and flags nothing. Clearing ``RUN`` empties the queues and the count.
+An active carrier whose queue is empty when a symbol is due sends a zero symbol and sets its underflow flag. The carrier counts the symbols it has missed, and discards that many symbols from its queue as they arrive, so later bursts keep their alignment. Discards take place at the carrier's samples in which no symbol is due. A carrier that is off sends no symbol and flags nothing, but still discards late symbols while its count is not 0. Clearing ``RUN`` empties the queues and the count.
 
 Resets
 ------

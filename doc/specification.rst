@@ -1,7 +1,300 @@
 tandil-bmod specification
 =========================
 
-.. Draft: the arithmetic and the pipeline contract. The rest of the plan is added around these sections.
+tandil-bmod is the multi-carrier MF-TDMA burst modulator bank of a return-link satellite transmitter. It shapes, tunes and combines 16 carriers of equal width into one complex baseband stream of 1.0625 GS/s for the DAC interface. Four identical hardened partitions (``bmod_partition``, instances ``u_part0`` to ``u_part3``) each serve four carriers by time multiplexing. The top (``tandil_bmod``) holds the stream router, the AHB-Lite slave and its bridge to the core clock, the frame plan, the sequencer and the 16-channel polyphase synthesis channelizer.
+
+Ports, registers and the order of requests that meet on one resource are given in "Interface of tandil-bmod". This document gives the architecture, the arithmetic, the timing of the carrier sequence and the physical plan. We build it in ASAP7 with OpenROAD-flow-scripts.
+
+Rates
+-----
+
+Everything follows from the core clock and the 16 channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - core clock ``clk``
+     - 
+     - 1062.5 MHz, period 941.18 ps (0.9412 ns in the limits)
+   * - output
+     - one I/Q sample per cycle
+     - 1062.5 MS/s, 16 + 16 bits
+   * - carrier sample rate
+     - 1062.5 MHz / 16
+     - 66.40625 MS/s, equal to the channel spacing
+   * - symbol rate
+     - 66.40625 MS/s / 2 samples per symbol
+     - 33.203125 Msym/s, one symbol every 32 cycles
+   * - partition output
+     - 4 carriers, each once per 16-cycle frame
+     - one sample every 4 cycles
+   * - queue word
+     - 16 symbols x 32 cycles
+     - one read per 512 cycles per carrier
+   * - queue depth
+     - 256 words x 16 symbols
+     - 4,096 symbols, 131,072 cycles (123.4 us)
+   * - stream load
+     - 16 carriers x one word per 512 cycles
+     - one beat per 32 cycles on average, 3.1% of the stream's capacity
+   * - occupied bandwidth
+     - 33.203125 MHz x (1 + 0.25 roll-off)
+     - 41.50 MHz, leaving 24.9 MHz between channels
+
+The fabric clock ``hclk`` runs at 250 MHz, asynchronous to ``clk``.
+
+Carrier map
+-----------
+
+Carrier ``c`` (0 to 15) lives in partition p = c div 4 as local carrier j = c mod 4, so ``s_axis_tdest[3:2]`` selects the partition. The inverse transform is the decimation-in-time form, which takes its inputs in bit-reversed order and gives its outputs in natural order, so the hub needs no reorder memory. Carrier ``c`` enters the transform in frame cycle bitrev4(c) = 4 bitrev2(j) + bitrev2(p).
+
+Each partition serves local carrier ``j`` in round r = bitrev2(j) of the frame, which gives the local order 0, 2, 1, 3. All four partitions run in step, and the hub delays partition ``p`` by bitrev2(p) cycles relative to partition 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - hub delay
+     - round 0
+     - round 1
+     - round 2
+     - round 3
+   * - 0
+     - 0
+     - carrier 0, cycle 0
+     - carrier 2, cycle 4
+     - carrier 1, cycle 8
+     - carrier 3, cycle 12
+   * - 1
+     - 2
+     - carrier 4, cycle 2
+     - carrier 6, cycle 6
+     - carrier 5, cycle 10
+     - carrier 7, cycle 14
+   * - 2
+     - 1
+     - carrier 8, cycle 1
+     - carrier 10, cycle 5
+     - carrier 9, cycle 9
+     - carrier 11, cycle 13
+   * - 3
+     - 3
+     - carrier 12, cycle 3
+     - carrier 14, cycle 7
+     - carrier 13, cycle 11
+     - carrier 15, cycle 15
+
+A retiming register on a sample bus counts toward that partition's hub delay.
+
+Partition
+---------
+
+A partition takes 64-bit queue words on ``sym_*``, shadow contexts on ``ctx_*`` and configuration accesses on ``cfg_*``, and gives one carrier sample every 4 cycles on ``smp_*``. Every input and output is registered next to its pin. The data path runs as follows:
+
+#. queue, unpack and prefetch registers give one 4-bit symbol index per symbol period,
+#. the mapper turns it into 12-bit I and Q,
+#. the RRC interpolator forms two samples per symbol,
+#. the NCO, mixer and gain tune and scale the sample, which leaves at ``smp_*``.
+
+Every context field is read at one point of the pipeline, the start of the carrier's 4-cycle round, and travels with its sample from there. ``RRC_LATENCY`` and ``PART_LATENCY`` in ``bmod_pkg`` give the latencies of the filter and of the whole partition.
+
+Symbol queues
+~~~~~~~~~~~~~
+
+Each local carrier has a queue of 256 words in a ``fakeram_256x64``, kept as a circular buffer of packed 4-bit indices (symbol 0 in bits 3:0). A write has priority over a read in the same cycle, and the read waits. The read can wait at most as long as an unbroken run of writes to the same queue, which the almost-full stop ends after about 256 words. A full prefetch word covers 512 cycles at one symbol per symbol period, so the wait costs no symbol. While a carrier discards it can take two symbols per symbol period, and the word then lasts about 256 cycles, as long as the longest run. This is the tightest case, and the underflow run covers it. A word that finds its queue empty and the prefetch register free goes straight into the prefetch register, so a run of writes into an empty queue never holds back its first word.
+
+Each queue reports almost full (``sym_afull``) from 240 of its 256 words in use. The 16 words of headroom cover every beat that can still reach the queue after the flag is raised. At most one beat per cycle reaches a queue, so the loop from the queue's fill level through ``sym_afull``, the router's head check and the ``sym_*`` bus back to the queue write must stay within 16 cycles. Retiming stages added by the flow count in that loop.
+
+Fetch and unpack
+~~~~~~~~~~~~~~~~
+
+Each carrier has an unpack register (16 symbols) and one word of prefetch, 32 symbols in all. When the unpack register has given its last symbol, the prefetch word moves in and the next word is read. The SRAM wrapper returns it two cycles later. A carrier that is off reads no symbol for transmission.
+
+An active carrier whose queue is empty when a symbol is due sends a zero symbol and sets its sticky underflow flag. It then owes a debt of one symbol, and discards as many late symbols as it owes, so that later bursts keep their alignment. Discards use the carrier's rounds in which no symbol is due. The exact rule is given under Carrier sequence.
+
+Symbol mapper
+~~~~~~~~~~~~~
+
+The mapper holds one table per modulation (QPSK, 8PSK and 16APSK 4+12, Gray labelled) and reads the modulation from the active context. Code 0 means off and maps to zero, so the filter rings down. The tables and their values are given under Arithmetic.
+
+Shaping filter
+~~~~~~~~~~~~~~
+
+The interpolator is a root-raised-cosine filter with roll-off 0.25 at two samples per symbol, built in the hybrid form of "VLSI Architectures for Signal Processing Blocks", "Fixed Coefficient Filters" (figure 42.3(c)), in which each multiply-accumulator is shared between several taps. ``SPAN`` is the span in symbols, so the filter has 2 x ``SPAN`` taps in two polyphase branches of ``SPAN`` taps each. One sample needs ``SPAN`` products per rail, and the partition forms one sample every 4 cycles. This gives ``SPAN``/4 multiply-accumulators per rail, each serving four taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPAN``
+     - taps
+     - MACs per rail
+     - MACs in all
+     - delay-line flops (4 carriers x ``SPAN`` x 24 bits)
+   * - 12
+     - 24
+     - 3
+     - 6
+     - 1,152
+   * - 16 (planned)
+     - 32
+     - 4
+     - 8
+     - 1,536
+   * - 20
+     - 40
+     - 5
+     - 10
+     - 1,920
+
+Each MAC multiplies a 16-bit coefficient by a 12-bit delayed symbol in two pipeline stages (Booth radix-4 recoding of the symbol and a compressor tree, then the final add) and accumulates 24 bits. The accumulate is an operand mux (clear or hold) and a 24-bit add that closes on itself every cycle. If placed timing misses, the accumulator is kept in carry-save form with the final add outside the loop. The partial sums of the MACs are added in a pipelined tree, rounded and saturated to 16 bits.
+
+Per carrier the delay line holds ``SPAN`` mapped symbols. It shifts once every 32 cycles behind a clock gate, in the carrier's first round of the symbol period. Throughput does not depend on ``SPAN``.
+
+Oscillator, mixer and gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has a 32-bit phase accumulator stepped once per carrier sample by the frequency word, behind a clock gate. One ``fakeram7_256x32`` quarter-wave table, shared by the four carriers and written by the host at boot, holds cosine and sine at angles (k + 0.5) x (pi/2)/256. It is addressed by phase bits 29:22, and bits 31:30 fold the quadrant. The table is read once every 4 cycles, so a host write takes one of the three idle cycles and never stalls the oscillator.
+
+A complex multiply (16 x 16) and a real gain (16 x 12) follow, each in two pipeline stages, and the result is rounded to 16-bit I and Q. The arithmetic is given under Arithmetic.
+
+Contexts and the guard
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier has three contexts of 62 bits (frequency 32, phase 16, gain 12, modulation 2):
+
+- the shadow context, written by the broadcaster over ``ctx_*`` before the strobe,
+- the pending context, loaded from the shadow at the changeover (E5),
+- the active context, loaded from the pending one after the guard.
+
+After each changeover a carrier sends ``SPAN`` zero symbols. They let the previous slot's last symbols leave the filter at their own frequency, phase and gain. The new slot's four fields take effect together at the first sample of symbol period ``SPAN``, when the delay line holds only zeros. The sequence is given under Carrier sequence.
+
+The changeover loads the pending contexts of all four carriers in one cycle. The load goes through one clock gate per carrier group, whose enable is registered (E4), in place of an enable net that fans out to several hundred flops. The gated clock is then a subtree that clock-tree synthesis balances like any other.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+``cfg_*`` carries table writes, table reads, underflow flags and queue levels in the core domain, one access at a time, with a one-cycle acknowledge. The address map and the acknowledge bound are in "Interface of tandil-bmod", "Partition ports".
+
+Scan ports
+~~~~~~~~~~
+
+The partition has four scan chains on ``clk``. ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en`` and ``test_mode`` are declared in the RTL with the outputs tied low, and the chains are stitched in the layout (see Scan).
+
+Top
+---
+
+Stream router
+~~~~~~~~~~~~~
+
+Pin registers at the west edge capture ``s_axis_*``. A skid buffer of three entries feeds the shared ``sym_*`` bus, which carries one queue word with a valid for each partition. The conditions for ``s_axis_tready`` are in "Interface of tandil-bmod", "Symbol stream".
+
+``s_axis_tready`` comes from a register, so the buffer's decision to stop reaches the pins one cycle later. A beat also spends one cycle in the pin register before it reaches the buffer. Three entries are the least that loses nothing:
+
+- the register is loaded from the buffer's next occupancy, so ``tready`` is low in every cycle in which two or more beats wait,
+- in the worst case the head is held, one beat waits, one sits in the pin register and one more is accepted at the pins in the same cycle,
+- those three fill the buffer, and the next cycle has ``tready`` low.
+
+A two-entry buffer loses the third beat, which was accepted. This count assumes one cycle from the pin register to the buffer. A retiming stage there adds one beat in flight and needs a fourth entry.
+
+The head of the buffer waits while its queue is almost full. The beats behind it wait too, so one full queue holds back the whole stream (head-of-line blocking), and the source is expected to pace each carrier by its frame plan. Clearing ``RUN`` or a rejected strobe empties the buffer with ``tready`` low.
+
+AHB-Lite slave and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave is 32-bit AHB-Lite on ``hclk`` and decodes ``ahb_haddr[15:0]``. Registers on the ``hclk`` side (``ID``) answer at once. Core-side resources (control registers, plan banks, tables, partition status) are reached over a four-phase request and acknowledge bridge, and the slave inserts wait states until the access has completed.
+
+- The hclk half loads the payload (address, write flag, write data) one ``hclk`` cycle before it raises the request. The payload is not reset and does not change until the core half is idle again.
+- The request reaches the core through a two-stage synchronizer (``bmod_sync``). The core half performs the access, holds the read data, and raises the acknowledge, which returns through a second synchronizer.
+- The core half reports a level idle flag (no request seen and no acknowledge raised), synchronized to ``hclk``. The first core-side transfer after a fabric reset waits in wait states until the flag is high, so an old acknowledge never completes a new transfer.
+
+A 64-bit plan entry is written as two words. The low word is staged in the bridge and the high word writes both in one SRAM access.
+
+The payload rule exists because ``ahb_hresetn`` asserts asynchronously while the slave resets synchronously. A reset edge close to an ``hclk`` edge can reset some flops and not others. If the payload were reset with the request, the request could rise with a partly cleared address and the core would write a wrong register. With the rule, a torn reset either leaves the request low or lets it rise with the complete payload of a transfer that the host issued.
+
+Control and status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL``, ``STATUS``, ``SWAP``, ``SLOTS`` and ``UNDERFLOW`` are core-side registers in the east strip, next to the bridge's core half. ``UNDERFLOW`` is assembled from the four partitions' flags over ``cfg_*``. Their fields are in "Interface of tandil-bmod", "Register map".
+
+Frame plan banks
+~~~~~~~~~~~~~~~~
+
+Two ``fakeram_256x64`` banks hold the frame plan (ping-pong), one entry per carrier per slot at entry = 16 x slot + carrier, for up to 16 slots. Each bank has its own slot count in ``SLOTS``, which swaps with the bank. The broadcaster reads the active bank, and the host writes the other one and requests a swap. The swap takes place when the broadcaster starts to fetch slot 0, so the new plan's first frame starts with its own slot 0 and its own slot count.
+
+Broadcaster
+~~~~~~~~~~~
+
+Setting ``RUN`` starts the fetch of slot 0 into the shadow contexts. After every changeover the broadcaster fetches the next slot's 16 entries, one per cycle, and writes each over ``ctx_*`` to the partition that serves its carrier. With the SRAM wrapper's two cycles and the registers at both ends of ``ctx_*``, a fetch takes about 20 cycles. A shadows-complete flag is then set, and the sequencer takes a strobe only when it is set. The shortest slot that carries data (``SPAN`` + 1 symbol periods, 544 cycles at ``SPAN`` = 16) is far longer than the fetch.
+
+Sequencer and changeover
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps the 32-cycle grid counter ``g`` and sends ``seq_sync`` so that every partition's phase ``ph`` equals ``g``. Once armed, it takes the first strobe that ``frame_start`` marks and sets the grid from it. The rules for taking and rejecting a strobe, and the stop, flush and re-arm after a rejected one, are in "Interface of tandil-bmod", "Frame strobe and changeover" and "Sequencer".
+
+A strobe at the pin in cycle ``s`` is on the grid when ``g`` is 27 in cycle ``s``. The changeover is fixed edge by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ends cycle
+     - ``g`` in that cycle
+     - where
+     - what
+   * - E1
+     - ``s``
+     - 27
+     - top, next to the north pin
+     - ``frame_strobe`` and ``frame_start`` captured
+   * - E2
+     - ``s`` + 1
+     - 28
+     - hub
+     - sequencer takes or rejects the strobe and drives ``ctx_load``
+   * - E3
+     - ``s`` + 2
+     - 29
+     - partition, next to its pin
+     - ``ctx_load`` registered (it holds 1 while ``ph`` is 30)
+   * - E4
+     - ``s`` + 3
+     - 30
+     - partition
+     - enables of the per-group clock gates registered
+   * - E5
+     - ``s`` + 4
+     - 31
+     - partition
+     - pending contexts of all 16 carriers hold the new slot
+
+E5 is the edge at which ``ph`` becomes 0. It falls between the last round of one frame and the first round of the next, and every context field is read at the start of a round, so all 16 carriers take the new context on the same carrier-sample index. The requirement of at most 5 cycles from the strobe's top pin to the context registers is met with E5 as the fifth edge.
+
+Synthesis channelizer
+~~~~~~~~~~~~~~~~~~~~~
+
+The channelizer turns the 16 carrier samples of each frame into 16 output samples. It runs at one sample per cycle in and out.
+
+#. The hub aligns the four sample buses by the delays under Carrier map.
+#. A 16-point inverse transform, radix-2\ :sup:`2` single-path delay feedback in decimation-in-time form, has stages with delays 1, 2, 4 and 8. The first two stages form the 4-point transform over n1 with the trivial factor -j. The twiddle stage sits between the two pairs, and the last two stages form the transform over n2. Each feedback loop is one add or subtract and one mux per cycle.
+#. A polyphase filter of 16 branches with 4 taps each (a 64-tap prototype) forms one branch output per cycle from that branch's last four transform outputs, with 8 multipliers (4 taps x 2 rails) and a pipelined adder. Each branch keeps its last three outputs in registers that load once per frame behind one clock gate per branch.
+#. The half-channel rotation multiplies output sample ``n`` by exp(j pi n/16), a fixed sequence of period 32. It moves carrier ``c`` to (``c`` + 0.5) x 66.40625 MHz, so no carrier straddles the edge of the band.
+
+The twiddles W16^e of the inverse transform are fixed, so each multiplication is a shift-add network. The exponents n2 x k1 take the values 0, 1, 2, 3, 4, 6 and 9. Exponents 0 and 4 are trivial, and the others need products by 15137, 11585 and 6270 (and sign changes). We treat them as one multiple constant multiplication per rail, after "Frequency Response Masking", section 2.2, which shares the common terms among the three constants, and a select mux picks the pair for the current exponent. In canonic signed digits the three constants have 5, 6 and 4 nonzero digits, which is 12 adders per rail before any sharing.
+
+The arithmetic of the transform, the filter and the rotation is given under Arithmetic, Channelizer, and ``CHAN_LATENCY`` in ``bmod_pkg`` gives its latency.
+
+DAC registers
+~~~~~~~~~~~~~
+
+``dac_i``, ``dac_q`` and ``dac_valid`` leave from registers in the hub's northeast corner, within 20 um of their pins on the notch's inner edges. ``DAC_LATENCY`` in ``bmod_pkg`` gives the latency from the start of a frame to its first output sample.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` enters through ``bmod_reset_sync`` on ``clk`` and then a reset pipeline of registers to the top's logic and to each partition's ``rst_n`` pin. A ``bmod_sync`` of ``rst_n`` on ``hclk`` gives the slave its view of the core's reset. ``ahb_hresetn`` is used directly (see Resets).
 
 Arithmetic
 ----------
@@ -65,3 +358,496 @@ Pipeline contract
 -----------------
 
 The grid counter ``g`` of the top and the phase ``ph`` of every partition are equal in every cycle once the first ``seq_sync`` has been received. All four partitions run in step. The hub delays partition ``p``'s samples so that carrier ``c`` enters the transform in frame cycle ``bitrev4(c)``. ``DAC_LATENCY`` is the number of cycles from the start of frame ``F`` to the cycle in which output sample ``16F`` is in the ``dac_*`` registers. Sample ``16F + b`` follows ``b`` cycles later.
+
+Memories
+--------
+
+The bank has 22 SRAMs, each behind its wrapper (``bmod_sram_256x64``, ``bmod_sram_256x32``), which registers the read data at the macro's output. A read returns its word two cycles after the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um²)
+   * - symbol queues, 4 per partition
+     - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+     - 702 each
+   * - cosine and sine table, 1 per partition
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - 351 each
+   * - frame plan ping-pong, top
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 702 each
+
+A partition holds 4 x 702 + 351 = 3,160 um² of SRAM. The kit's SRAM views are typical-only (read 218 ps, setup and hold 50 ps at every corner), so the constraints derate SRAM cells by 10% instead of 5%, and slack on SRAM paths is an estimate.
+
+Clocks
+------
+
+``clk`` (1062.5 MHz) clocks the core and the partitions. ``hclk`` (250 MHz, asynchronous) clocks only the AHB-Lite slave and the hclk half of the bridge in the east strip. There are two modes:
+
+- ``func``, with both clocks at speed and ``scan_en`` and ``test_mode`` at 0,
+- ``shift``, with both clocks at 100 MHz and ``scan_en`` and ``test_mode`` at 1 by case analysis.
+
+Each partition builds its own tree. The top's tree feeds each partition's clock pin early by that partition's insertion delay, taken from its routed run, so that the registers on both sides of a level boundary see the same mean clock arrival. The top's port registers (stream, strobe, DAC) are balanced within 30 ps of the mean arrival. Flat timing across both levels confirms the boundary paths.
+
+SRAM clock pins are clocked ahead of the registers that drive them, to absorb the SRAMs' 50 ps input hold without strings of hold buffers. The offset must cover the hold at the fast corner, where buffer delay is smallest, so we size it there at 65 ps (50 ps hold, 10 ps B0 hold uncertainty and 5 ps margin). The same buffers give about 110 ps at the slow corner, which costs the SRAM input paths at SS (see Sizes, margins and timing budgets).
+
+Clock gates (``bmod_clock_gate``) cover the RRC delay lines (per carrier), the shadow, pending and active contexts (per carrier group), the phase accumulators and the polyphase filter's branch registers. The reset is ORed into every gate's enable, so gated registers reset like all others, and ``scan_en`` is the test enable.
+
+The clock-domain crossings are all in the bridge:
+
+- the request (hclk to clk) and the acknowledge and idle flag (clk to hclk) pass two-stage synchronizers,
+- the payload and the read data are held stable for the whole handshake and cross without synchronizers, under a maximum delay of one period of the receiving clock,
+- the core's reset state passes a ``bmod_sync`` to ``hclk``.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through ``bmod_reset_sync`` on the second ``clk`` edge. ASAP7 scan flops have no asynchronous reset, so every other flop resets synchronously from the reset pipeline, and ``clk`` must run during reset. ``ahb_hresetn`` is released synchronously to ``hclk``, as AHB requires, so the slave uses it directly. It may assert at any time, which the bridge's payload rule covers. What each reset does alone is given in "Interface of tandil-bmod", "Resets".
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- ``s_axis_tready`` comes from a register reset to 0 and stays low until the host sets ``RUN``, which it can do only after the core has left reset.
+- ``frame_strobe`` is ignored while ``RUN`` is 0, which a core reset restores.
+- While ``ahb_hresetn`` is low the slave accepts no transfer.
+- While the core is in reset, core-side transfers end in ERROR. The slave sees the core's reset through its ``bmod_sync`` of ``rst_n``, which asserts and releases on the second or third ``hclk`` edge after ``rst_n`` changes. A core-side transfer that starts while this view shows reset gets ERROR, and one that starts after it has been released goes to the bridge. A transfer that was waiting on the core when the view asserts is ended with ERROR and its request is dropped. Whether a plan or table write in flight at that point reached its SRAM is not defined, so the host writes it again.
+- The bridge's core half takes its reset from the last stage of the reset pipeline, so no host access reaches core logic that is still in reset. After reset it waits for the request to be low before it takes a new one, and its idle flag stays low until then. The first transfer after the core leaves reset is therefore held in wait states until the core side is ready.
+
+SRAM contents survive a core reset, so the plan banks and the tables need not be written again.
+
+Scan
+----
+
+The design has full scan with separate chains per clock domain. ``clk`` has four chains, and each runs through the four partitions and the top's own ``clk`` flops (``scan_in[3:0]`` to ``scan_out[3:0]``). Each partition contributes four chains of equal length, stitched in its own layout, and the top concatenates them with a lockup latch at every level boundary, so that skew between the levels never breaks hold in shift. ``hclk`` has its own chain (``scan_in[4]`` to ``scan_out[4]``). Scan outputs are gated by ``test_mode``, so they are constant in ``func``.
+
+The non-scan flops are the two stages of each ``bmod_reset_sync`` (they need the asynchronous reset) and the first stage of each ``bmod_sync``. They stay out of the chains, so no chain ends on a synchronizer's first stage. The chain lengths and the shift time at 100 MHz will be measured at scan insertion, and a scan shift simulation passes a pattern through every chain.
+
+Floorplan
+---------
+
+The top outline is an L. Its bounding box is W x H, and the southeast quarter (W/2 x H/2) is the notch, where the DAC interface block sits. The partitions are squares of side P, three in the north row and one in the southwest. The spine runs the full width below the north row, and every partition's pins face it.
+
+Sizes
+~~~~~
+
+A partition holds about 4,100 um² of cells after scan, tree and repair (26,000 cells at about 0.158 um² each) and 3,160 um² of SRAM. At 52% utilization its side is P = sqrt(7,260 / 0.52) = 118 um. A channel (between two partitions, or between a partition and the die edge) is at most 12 um wide, and the two channels in the north row are c = 12 um. The east strip is e = 30 um wide in the first cut, which fits the two plan SRAMs (16.72 x 42 um each, stacked), the slave and the bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - P
+     - sqrt((4,100 + 3,160) um² / 0.52)
+     - 118 um
+   * - H
+     - 2P + 24 (north row, 12 um spine, P3, 12 um channel under P3)
+     - 260 um
+   * - W
+     - 3P + 2c + e = 354 + 24 + 30
+     - 408 um
+   * - notch
+     - W/2 x H/2
+     - 204 x 130 um
+   * - L outline
+     - 3/4 x W x H
+     - 79,560 um²
+   * - top's own area
+     - 79,560 - 4 x 118²
+     - 23,864 um²
+   * - hub
+     - (W/2 - P - c) x H/2 = 74 x 130
+     - 9,620 um²
+   * - east strip
+     - e x H/2 = 30 x 130
+     - 3,900 um²
+   * - spine
+     - y = 130 to 142, both west and east of the inner corner
+     - 12 um wide
+   * - hub utilization
+     - about 3,150 um² of top cells (20,000 at 0.158 um²) over 9,620 um², as an upper bound
+     - 33% at most
+
+The hub's content (channelizer, sequencer, broadcaster, DAC registers) is most of the top's cells, so we expect it near 30%, which leaves room for the converging buses and their repeaters. The top placement run will measure it.
+
+Placement
+~~~~~~~~~
+
+Coordinates are in um from the southwest corner of the bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - orientation and pin edge
+   * - P0 (``u_part0``)
+     - 0 to 118
+     - 142 to 260
+     - R0, pins south
+   * - P1 (``u_part1``)
+     - 130 to 248
+     - 142 to 260
+     - R0, pins south
+   * - P2 (``u_part2``)
+     - 260 to 378
+     - 142 to 260
+     - MY, pins south
+   * - P3 (``u_part3``)
+     - 0 to 118
+     - 12 to 130
+     - MX, pins north
+   * - spine
+     - 0 to 408
+     - 130 to 142
+     - 
+   * - hub
+     - 130 to 204
+     - 0 to 130
+     - 
+   * - east strip
+     - 378 to 408
+     - 130 to 260
+     - 
+   * - notch (DAC interface)
+     - 204 to 408
+     - 0 to 130
+     - 
+
+MY and MX keep ASAP7's preferred routing directions, which R90 would not, so no partition is rotated. P2 is mirrored so that its sample pins come nearest the hub, and P3 is flipped so that its pins face the spine. The notch's top edge lies at H/2 = 130 um, the spine's bottom, so the spine keeps its full 12 um east of the inner corner.
+
+The hub holds the channelizer at the inner corner, the sequencer and broadcaster on its north side, and the DAC registers in its northeast corner. The east strip holds the slave, the bridge, the control registers and the two plan SRAMs next to the AHB pins. Repeaters and retiming registers go in the spine and the channels.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - ``s_axis_*``
+     - west
+     - at the spine (y 130 to 142)
+   * - ``frame_strobe``, ``frame_start``, ``clk``, ``rst_n``
+     - north
+     - over the P0-P1 channel (x 118 to 130), which lines up with the channel between P3 and the hub
+   * - ``ahb_*``, ``hclk``
+     - north
+     - over the east strip (x 378 to 408)
+   * - ``scan_*``, ``test_mode``
+     - north
+     - over the P1-P2 channel (x 248 to 260)
+   * - ``dac_i``, ``dac_valid``
+     - notch top edge
+     - next to the inner corner
+   * - ``dac_q``
+     - notch west edge
+     - next to the inner corner
+
+The north row covers the north edge except for the channels and the east strip, and a pin register must sit within 20 um of its pin, so the north pins are placed over the channels and the east strip.
+
+Each partition has 260 pins (186 in, 74 out), all on the edge that faces the spine, on M5. On 118 um that is 0.45 um per pin, about nine M5 tracks. West to east in R0 the groups are ``sym_*``, ``cfg_*``, the clock, reset, ``seq_sync`` and test pins, ``ctx_*``, and ``smp_*``, which ends the edge that faces the hub.
+
+Inside a partition the four queue SRAMs form two back-to-back pairs along the edge opposite the pins, with their pin edges facing outward, and the table SRAM sits at the end of that row nearest the mixer. The macros take 4 x 16.72 + 8.36 = 75.2 um of the row, which is 42 um deep, and the rest of its length goes to pin channels between the pairs. Logic flows from the SRAM row toward the pin edge.
+
+Layers
+~~~~~~
+
+Partitions route M1 to M5 and keep M6 and above free except for the top's power via stacks. Top buses ride M6 and M7 over the partitions, and M8 and M9 carry power.
+
+The longest top paths in this floorplan are the following (Manhattan, first cut):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - length
+     - plan
+   * - stream pin registers to P2's ``sym_*`` pins (east end of P2)
+     - about 370 um
+     - skid buffer placed mid-spine, two legs of about 190 um
+   * - east strip to P0's ``cfg_*`` pins
+     - about 330 um
+     - one retiming register in the spine each way (the handshake has no fixed latency)
+   * - hub to the farthest ``ctx_*`` pins (P2)
+     - up to about 190 um
+     - flop to flop
+   * - partition ``smp_*`` pins to the channelizer
+     - about 110 um at most
+     - flop to flop
+
+Every partition-to-hub path is then flop to flop over at most about 300 um.
+
+Power grid
+----------
+
+The partition grid is M1/M2 followpins and M5 straps. Its supply pins are the M5 straps, and the SRAMs' M4 rails are reached from the M5 straps that cross them. The top grid is M1/M2 followpins and M5 straps in its own cell regions, with M8 and M9 straps over the whole die and M8-to-M5 via stacks onto the partitions' straps and its own. The top is fed from a bump array on M9 at a 50 um pitch per rail, which is given to sign-off as power sources.
+
+The static drop is limited to 3% per rail at the typical corner (0.7 V), which is 21 mV. The partition's drop and the top's drop add at the partition's pins, so the budget is shared out between the levels. The top carries the current of the whole die from the bumps through M9, M8 and the via stacks, while a partition carries only its own over short M5 straps, so the split is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - drop at 0.7 V
+   * - partition, from its M5 pins to its cells
+     - 1.0%
+     - 7 mV
+   * - top, from the bumps to the partitions' M5 pins and its own cells
+     - 2.0%
+     - 14 mV
+
+SRAM power is taken as 3 mW per 256x64 and 2 mW per 256x32. At 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current
+   * - one ``fakeram_256x64``
+     - 3 mW
+     - 4.3 mA
+   * - one ``fakeram7_256x32``
+     - 2 mW
+     - 2.9 mA
+   * - SRAMs of one partition (4 + 1)
+     - 14 mW
+     - 20.0 mA
+   * - SRAMs of the top (2)
+     - 6 mW
+     - 8.6 mA
+   * - all 22 SRAMs
+     - 62 mW
+     - 88.6 mA
+
+The L outline (79,560 um²) holds about 32 bump sites per rail at one per 2,500 um², so the SRAMs alone draw about 2.8 mA per bump. The logic current will be taken from the sustained workload's power at the typical corner and added to these figures.
+
+Sizes, margins and timing budgets
+---------------------------------
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (estimate)
+     - SRAMs
+   * - partition
+     - 26,000 each
+     - 5
+   * - top's own
+     - 20,000
+     - 2
+   * - bank
+     - 4 x 26,000 + 20,000 = 124,000
+     - 22
+
+``SPAN`` sets most of the partition's size. The RTL is written for 12, 16 or 20, and ``SPAN`` is set once, at the first synthesis, to the value that brings the partition nearest 26,000 cells. ``bmod_pkg`` holds 16 until then. The partition outline then follows for 52% utilization, the top outline follows from P, and the die area joins the limits at RTL freeze. The cell counts of the first synthesis will be recorded in its run record.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The period is 941.18 ps and the setup uncertainty 28 ps, which leaves 913 ps from launch to capture before clock-to-output and setup. We plan for 12 to 15 gate levels between flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - MAC accumulate
+     - operand mux and a 24-bit prefix adder, about 8 gate levels. Carry-save accumulation if placed timing misses.
+   * - multipliers (16 x 12, 16 x 16, 16 x 18)
+     - two pipeline stages, Booth radix-4 and a compressor tree in the first, the final add in the second
+   * - transform feedback loops
+     - one add or subtract and one mux per cycle
+   * - SRAM read
+     - 218 ps + 10% = 240 ps, registered at the SRAM output, with the SRAM clock offset adding to the slack
+   * - SRAM inputs at SS
+     - 941 - 110 (offset) - 28 - 50 (setup) = 753 ps before the launching register's clock-to-output and derates, about 690 ps
+   * - partition to hub
+     - flop to flop, at most about 300 um on M6/M7 (see Floorplan)
+   * - port registers
+     - within 20 um of their pins
+   * - context load
+     - four clock gates per partition with a registered enable (E4)
+
+The requirements count about 400 flops loaded by the changeover in each partition. By the carrier sequence the load writes the four pending contexts (4 x 62 = 248 bits) and restarts each carrier's guard count, so 400 is an upper bound, and none of it hangs on one enable net.
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets come from the limits. What they leave inside the top, for the wire between each pin and its register, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside
+     - left inside (period - 28 ps - budget)
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 425 ps
+     - 488 ps
+   * - ``frame_strobe``, ``frame_start`` in
+     - 470 ps
+     - 443 ps
+   * - ``dac_*`` out
+     - 330 ps
+     - 583 ps
+   * - ``ahb_*`` in and out (``hclk``, 4.0 ns)
+     - 2.0 ns
+     - 1.97 ns
+   * - scan, ``shift`` mode (10 ns)
+     - 3.0 ns
+     - about 7 ns
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is a register at the pin, timed against a top register across the level boundary. Both ends see the same mean clock arrival, so the budgets count from the mean arrival, as sign-off measures them. For each port group the 913 ps are split in two parts:
+
+- the partition keeps its pin-to-register wire (within 20 um) and setup for an input, or its clock-to-output and pin wire for an output, taken from the placed partition,
+- the top gets the rest, as the input delay or output delay of the partition's constraints, and must fit its repeated wire over the lengths under Floorplan.
+
+The values will be set from the floorplan, once the partition's placement gives its own share and the top's first placement gives the wire delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - far end at the top
+     - budget
+   * - ``sym_*``
+     - in
+     - skid buffer, mid-spine
+     - to be set from the floorplan
+   * - ``sym_afull``
+     - out
+     - router head check
+     - to be set from the floorplan
+   * - ``ctx_*``, ``seq_sync``, ``rst_n``
+     - in
+     - hub, north side
+     - to be set from the floorplan
+   * - ``cfg_*``
+     - in and out
+     - retiming registers in the spine
+     - to be set from the floorplan
+   * - ``smp_*``
+     - out
+     - channelizer input registers
+     - to be set from the floorplan
+
+Threshold voltages and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We use LVT first, and SLVT only where a path needs it, below 25% of cells at A0. The B0 ECO may resize at most 3% of instances, so even if every resize went to SLVT the share stays at or under 25 + 3 = 28%, the cap.
+
+Hold is closed in each partition with 6 ps beyond its requirement (11 ps at A0, 16 ps at B0), because flat timing reads hold inside a block a few ps worse than the block's own run. Hold buffers must stay under 10% of cell area at each level, which the SRAM clock offset helps, since it takes about 340 SRAM inputs per partition (4 x 74 + 42) out of hold repair.
+
+Cost of the guard
+-----------------
+
+The guard that follows every changeover costs ``SPAN`` symbol periods per slot, in which the carrier sends no data and reads no symbol from its queue. The source therefore sends ``SPAN`` fewer symbols per slot than the slot is long, and a slot must be at least ``SPAN`` + 1 symbol periods long to carry data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPAN``
+     - guard (cycles)
+     - guard (us)
+     - shortest useful slot
+   * - 12
+     - 384
+     - 0.36
+     - 13 symbols, 0.39 us
+   * - 16
+     - 512
+     - 0.48
+     - 17 symbols, 0.51 us
+   * - 20
+     - 640
+     - 0.60
+     - 21 symbols, 0.63 us
+
+At ``SPAN`` = 16 a slot of 64 symbols carries 75% data, 128 symbols 87.5%, 256 symbols 93.8% and 512 symbols 96.9%. Where the frame plan already leaves a guard time of at least ``SPAN`` symbols between bursts, the filter's guard falls inside it and costs nothing more. Otherwise it lowers the frame efficiency as above.
+
+A shorter guard would let one filter output hold both the old slot's tails and the new slot's first pulses. Those need different frequencies and gains, and the mixer applies one, so it would take a second filter and mixer path per carrier. We keep the guard, and note that its cost grows with ``SPAN``.
+
+B0 ECO
+------
+
+A0 is closed and signed off on the base rules (hold uncertainty 5 ps, max transition 150 ps). The B0 rules (hold uncertainty 10 ps, max transition 110 ps) are applied by a scripted ECO on each level's routed A0 database. RTL, clock tree, flops, SRAMs and pins stay frozen. Each ECO is proved equivalent to the frozen RTL and signed off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances (estimate)
+     - added or resized, at most 3%
+     - moved, at most 1%
+   * - partition
+     - 26,000
+     - 780
+     - 260
+   * - top
+     - 20,000
+     - 600
+     - 200
+
+The allowances are counted on the routed A0 database's own instance count, and the ECO loses no setup and keeps SLVT under 28%. The B0 delta (nets over 110 ps, endpoints within 10 ps of hold, SRAM inputs) will be counted on the first clock-tree database. A0's repair margins and its barred weak cells are then set so that the delta fits in half the allowance (390 instances per partition, 300 at the top).
+
+The B0 configurations tighten the clock uncertainty with their own clock entries, and their SDCs set 110 ps and 10 ps. The locked max transition of 150 ps can't be tightened in a configuration, so a short project check confirms those values in the B0 SDCs.
+
+Verification
+------------
+
+A Python reference model implements the arithmetic and the carrier sequence above, with the constants from ``model/bmod_const.py``, and checks the composite spectrum (every carrier inside its channel, none across the band edge). The self-checking SystemVerilog testbench is written from this specification and the interface, by someone other than the RTL's author, and compares the DAC output with the model. It has at most 12 runs and stays under 40 s in total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - workload
+     - all 16 carriers, mixed modulations, sustained. Prints ``FIGURE symbol_msps`` (slowest carrier's symbol rate) and ``FIGURE dac_msps`` (DAC samples per microsecond), both from ``+period_ns``, and gives the activity for power.
+   * - single carriers
+     - carriers 1, 8 and 14 alone against the model, bin by bin
+   * - changeover
+     - E5 on all 16 carriers, the guard, the first new-slot symbol and gain on one sample index, and the last symbols of a burst at their own frequency and gain
+   * - bank swap
+     - the whole first frame after a swap, with banks of different slot counts
+   * - back-pressure
+     - a beat every cycle into one queue from empty until it blocks, every beat counted at the queue, head-of-line blocking
+   * - start-up
+     - the first slot after ``RUN`` and the first marked strobe transmits
+   * - underflow
+     - underflow with off carriers present, debt and discards, later bursts aligned, a gapless refill while a carrier discards, flush when ``RUN`` is cleared
+   * - strobes
+     - an off-grid strobe, a strobe right after ``RUN``, an unmarked first strobe and a wrong ``frame_start``
+   * - table writes
+     - table writes during transmission
+   * - core reset
+     - ``rst_n`` alone in mid-traffic, then an access in the first cycle after
+   * - fabric reset
+     - ``ahb_hresetn`` alone during a slow core-side access, then a write and a read in the first cycle after
+
+At the 0.9412 ns period of the limits the two figures must reach 1 / (32 x 0.9412 ns) = 33.20 Msym/s and 1 / 0.9412 ns = 1062.5 MS/s. The bench runs on the RTL and on the netlists. A four-state simulation shows that no control output is unknown after reset, and the scan shift simulation covers every chain. The asynchronous assertion of ``ahb_hresetn`` close to an ``hclk`` edge is not simulated at gate level, so the fabric reset run checks the payload rule only for a reset that the simulator applies cleanly.

@@ -1,0 +1,104 @@
+{
+  "top": "bmod_partition",
+  "files": [
+    "rtl/bmod_pkg.sv",
+    "rtl/bmod_const_pkg.sv",
+    "rtl/bmod_sram_256x64.sv",
+    "rtl/bmod_sram_256x32.sv",
+    "rtl/bmod_clock_gate.sv",
+    "rtl/bmod_product_sum.sv",
+    "rtl/bmod_rrc_compress.sv",
+    "rtl/bmod_rrc_mult.sv",
+    "rtl/bmod_rrc_mac.sv",
+    "rtl/bmod_mapper.sv",
+    "rtl/bmod_rrc.sv",
+    "rtl/bmod_queue.sv",
+    "rtl/bmod_symbol_fetch.sv",
+    "rtl/bmod_context.sv",
+    "rtl/bmod_nco.sv",
+    "rtl/bmod_mixer.sv",
+    "rtl/bmod_cfg.sv",
+    "rtl/bmod_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tandil_bmod_tb",
+    "files": [
+      "rtl/bmod_sync.sv",
+      "rtl/bmod_reset_sync.sv",
+      "rtl/bmod_chan_compress.sv",
+      "rtl/bmod_chan_mult.sv",
+      "rtl/bmod_chan_butterfly.sv",
+      "rtl/bmod_twiddle.sv",
+      "rtl/bmod_ifft16.sv",
+      "rtl/bmod_polyphase.sv",
+      "rtl/bmod_rotator.sv",
+      "rtl/bmod_channelizer.sv",
+      "rtl/bmod_router.sv",
+      "rtl/bmod_ahb_slave.sv",
+      "rtl/bmod_bridge_fabric.sv",
+      "rtl/bmod_bridge_core.sv",
+      "rtl/bmod_regs.sv",
+      "rtl/bmod_plan.sv",
+      "rtl/bmod_broadcaster.sv",
+      "rtl/bmod_sequencer.sv",
+      "rtl/bmod_hub.sv",
+      "rtl/bmod_dac.sv",
+      "rtl/tandil_bmod.sv",
+      "tb/tandil_bmod_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=changeover",
+      "+test=swap",
+      "+test=backpressure",
+      "+test=startup",
+      "+test=underflow",
+      "+test=strobes",
+      "+test=tables",
+      "+test=core_reset",
+      "+test=fabric_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bmod_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "flow/partition/bmod_partition_func.sdc",
+      "flow/partition/bmod_partition_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dac_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
