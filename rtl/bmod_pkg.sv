@@ -6,7 +6,7 @@ package bmod_pkg;
 
   // PIPELINE LATENCIES
   localparam int RRC_LATENCY = 12;           // round start to the filter's output register
-  localparam int CHAN_LATENCY = 48;          // transform input of frame cycle 0 to the channelizer's branch 0 output
+  localparam int CHAN_LATENCY = 32;          // transform input of frame cycle 0 to the channelizer's branch 0 output
   localparam int PART_LATENCY = 17;          // round start to smp_* registers, set by the partition
   localparam int DAC_LATENCY = PART_LATENCY + CHAN_LATENCY + 3;   // frame start (g = 0 or 16) to branch 0 at dac_*
 
