@@ -24,6 +24,7 @@
     "rtl/bmod_chan_compress.sv",
     "rtl/bmod_chan_mult.sv",
     "rtl/bmod_chan_butterfly.sv",
+    "rtl/bmod_cmult.sv",
     "rtl/bmod_twiddle.sv",
     "rtl/bmod_ifft16.sv",
     "rtl/bmod_polyphase.sv",
