@@ -220,7 +220,11 @@ module bmod_regs (
       end
       default: begin
         if (config_ack) begin
-          cmd_rdata[4 * underflow_index +: 4] <= config_rdata[3:0];
+          for (int n = 0; n < 4; n++) begin
+            if (underflow_index == 2'(n)) begin
+              cmd_rdata[4 * n +: 4] <= config_rdata[3:0];
+            end
+          end
         end
       end
     endcase
