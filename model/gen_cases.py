@@ -842,7 +842,7 @@ def underflow():
     strobe0 = 400
     strobe1 = strobe0 + PERIOD_CYCLES * (SPAN + 40)
     strobe2 = strobe1 + PERIOD_CYCLES * (SPAN + 32)
-    end = strobe2 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 24)
+    end = strobe2 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 36)
     case.strobe(strobe0, True)
     case.strobe(strobe1, False)
     case.strobe(strobe2, True)
@@ -1002,7 +1002,7 @@ def tables():
     strobe0 = 400
     strobe1 = strobe0 + PERIOD_CYCLES * (SPAN + 160)
     strobe2 = strobe1 + PERIOD_CYCLES * (SPAN + 40)
-    end = strobe2 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 4)
+    end = strobe2 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 12)
     case.strobe(strobe0, True)
     case.strobe(strobe1, False)
     case.strobe(strobe2, True)

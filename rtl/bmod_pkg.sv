@@ -1,7 +1,7 @@
 // Sizes and fixed latencies of the modulator bank.
 package bmod_pkg;
 
-  localparam int SPAN = 16;                  // RRC span in symbols
+  localparam int SPAN = 12;                  // RRC span in symbols
   localparam int QUEUE_AFULL_WORDS = 240;    // almost full from this fill level
 
   // PIPELINE LATENCIES
