@@ -726,9 +726,20 @@ def swap():
     case.write(SWAP, 1, at=strobes[5] + 64)
     case.read(STATUS, at=strobes[6] + 100)
     case.read(STATUS, at=strobes[8] + 100)
+
+    # write the idle bank 0 at an entry that bank 1 fetches after the next strobe, then read bank 1 back
+    first = [carrier for carrier in range(16) if plans[(1, 0)][carrier].mod][0]
+    kept = plan_entry(**plans[(1, 0)][first]._asdict())
+    fresh = plan_entry(freq=rng.randrange(1 << 32), phase=rng.randrange(1 << 16), gain=rng.randrange(1 << 12),
+                       mod=1 + plans[(1, 0)][first].mod % 3)
+    case.write(plan_address(0, first), fresh & 0xFFFFFFFF, at=strobes[8] + 240)
+    case.write(plan_address(0, first, high=True), fresh >> 32)
     active = [carrier for carrier in range(16) if plans[(1, 1)][carrier].mod][0]
     entry = plan_entry(**plans[(1, 1)][active]._asdict())
     case.read(plan_address(1, 16 + active, high=True), entry >> 32, at=strobes[9] + 200)
+    case.read(plan_address(1, first), kept & 0xFFFFFFFF)
+    case.read(plan_address(1, first, high=True), kept >> 32)
+    case.read(plan_address(0, first, high=True), fresh >> 32)
     case.read(UNDERFLOW, at=end - 600)
     case.end(end)
     return case
