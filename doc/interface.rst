@@ -124,12 +124,12 @@ A strobe is taken in these cases, and in no other:
 
 Any other strobe while the sequencer is armed or running is rejected and sets ``STATUS.STROBE_ERR``. A rejected strobe while running also stops every carrier, flushes the queues and re-arms the sequencer, as described under Sequencer. A strobe while ``CTRL.RUN`` is 0 is ignored.
 
-After E5 each carrier first sends a guard of ``SPAN`` zero symbols (16 at the built ``SPAN``), which lets the previous slot's last symbols leave the filter at their own frequency, phase and gain. The slot's frequency, phase, gain and modulation take effect at the first sample of symbol period ``SPAN`` after the load, in which the slot's first symbol enters the filter. A slot of ``SPAN`` symbol periods or fewer transmits nothing.
+After E5 each carrier first sends a guard of ``SPAN`` zero symbols (12 at the built ``SPAN``), which lets the previous slot's last symbols leave the filter at their own frequency, phase and gain. The slot's frequency, phase, gain and modulation take effect at the first sample of symbol period ``SPAN`` after the load, in which the slot's first symbol enters the filter. A slot of ``SPAN`` symbol periods or fewer transmits nothing.
 
 DAC samples
 -----------
 
-``dac_valid`` rises 128 cycles after the core leaves reset and stays high until the next core reset. While it is high, one sample leaves every cycle. The samples are the composite of all 16 carriers, carrier ``c`` centred at (``c`` + 0.5) x 66.40625 MHz, taken modulo 1062.5 MHz (carriers 8 to 15 lie at negative frequencies). The carrier-sample arithmetic, the latency and the half-channel rotation are given in the specification under Channelizer.
+``dac_valid`` rises 128 cycles after the core leaves reset and stays high until the next core reset. While it is high, one sample leaves every cycle. While it is low, ``dac_i`` and ``dac_q`` carry no defined value. The samples are the composite of all 16 carriers, carrier ``c`` centred at (``c`` + 0.5) x 66.40625 MHz, taken modulo 1062.5 MHz (carriers 8 to 15 lie at negative frequencies). The carrier-sample arithmetic, the latency and the half-channel rotation are given in the specification under Channelizer.
 
 AHB-Lite slave
 --------------

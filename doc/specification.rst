@@ -788,7 +788,7 @@ The guard that follows every changeover costs ``SPAN`` symbol periods per slot, 
      - 0.60
      - 21 symbols, 0.63 us
 
-At ``SPAN`` = 16 a slot of 64 symbols carries 75% data, 128 symbols 87.5%, 256 symbols 93.8% and 512 symbols 96.9%. Where the frame plan already leaves a guard time of at least ``SPAN`` symbols between bursts, the filter's guard falls inside it and costs nothing more. Otherwise it lowers the frame efficiency as above.
+At the built ``SPAN`` of 12 a slot of 64 symbols carries 81% data, 128 symbols 91%, 256 symbols 95% and 512 symbols 98%. Where the frame plan already leaves a guard time of at least ``SPAN`` symbols between bursts, the filter's guard falls inside it and costs nothing more. Otherwise it lowers the frame efficiency as above.
 
 A shorter guard would let one filter output hold both the old slot's tails and the new slot's first pulses. Those need different frequencies and gains, and the mixer applies one, so it would take a second filter and mixer path per carrier. We keep the guard, and note that its cost grows with ``SPAN``.
 
@@ -820,7 +820,7 @@ The B0 configurations tighten the clock uncertainty with their own clock entries
 Verification
 ------------
 
-A Python reference model implements the arithmetic and the carrier sequence above, with the constants from ``model/bmod_const.py``, and checks the composite spectrum (every carrier inside its channel, none across the band edge). The self-checking SystemVerilog testbench is written from this specification and the interface, by someone other than the RTL's author, and compares the DAC output with the model. It has at most 12 runs and stays under 40 s in total.
+A Python reference model implements the arithmetic and the carrier sequence above, with the constants from ``model/bmod_const.py``. Because a model with the same arithmetic matches the RTL bit for bit, a separate check (``scripts/check_spectrum.py``) runs each carrier alone through the model and requires its energy inside its own channel, with no channel across the band edge. The self-checking SystemVerilog testbench is written from this specification and the interface, by someone other than the RTL's author, and compares the DAC output with the model. It has at most 12 runs and stays under 40 s in total.
 
 .. list-table::
    :header-rows: 1
@@ -850,4 +850,32 @@ A Python reference model implements the arithmetic and the carrier sequence abov
    * - fabric reset
      - ``ahb_hresetn`` alone during a slow core-side access, then a write and a read in the first cycle after
 
-At the 0.9412 ns period of the limits the two figures must reach 1 / (32 x 0.9412 ns) = 33.20 Msym/s and 1 / 0.9412 ns = 1062.5 MS/s. The bench runs on the RTL and on the netlists. A four-state simulation shows that no control output is unknown after reset, and the scan shift simulation covers every chain. The asynchronous assertion of ``ahb_hresetn`` close to an ``hclk`` edge is not simulated at gate level, so the fabric reset run checks the payload rule only for a reset that the simulator applies cleanly.
+At the 0.9412 ns period of the limits the two figures must reach 1 / (32 x 0.9412 ns) = 33.20 Msym/s and 1 / 0.9412 ns = 1062.5 MS/s. The bench runs on the RTL and, once they exist, on the synthesized and final netlists. A four-state simulation is to show that no control output is unknown after reset, and a scan shift simulation is to cover every chain once the chains are stitched. The asynchronous assertion of ``ahb_hresetn`` close to an ``hclk`` edge is not simulated at gate level, so the fabric reset run checks the payload rule only for a reset that the simulator applies cleanly.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant check draws 30 mutants over all modules and 20 more in control logic, and the bench catches 28 and 16 of them. We read each survivor against this specification. None changes an output that the specification defines, so none can be caught by a check that follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - why no defined output changes
+   * - ``bmod_bridge_fabric``, settle count
+     - the count starts at 1, so the core half's idle flag is trusted after one ``hclk`` cycle instead of three
+     - At 1062.5 MHz the core half drops its idle flag within 3 ``clk`` edges (2.83 ns) of a request, less than one ``hclk`` period, so the flag is never stale when the shortened wait ends. Only the number of wait states changes, which the interface leaves free. The mutant fails with a 2.5 ns core clock, outside the specified clock pair.
+   * - ``bmod_context``, carrier 3 of partition 3
+     - the active context of carrier 3 loads in carrier 1's round
+     - It loads the same pending value four cycles early in the same frame, and nothing reads it before carrier 3's own round.
+   * - ``bmod_context``, ``guard_on`` of partition 0
+     - the guard flag is inverted
+     - Every changeover forces the flag into step. Before the first changeover every context and debt is zero, so nothing reaches an output.
+   * - ``bmod_partition``, round symbol register
+     - the register loads in every cycle instead of the preparation cycle
+     - It is read only in the cycle after a preparation cycle, where both hold the same value.
+   * - ``bmod_polyphase``, branch history reset (two mutants)
+     - a history word keeps its value through a core reset
+     - The word is shifted out within 48 cycles, while ``dac_valid`` is still low and ``dac_i`` and ``dac_q`` carry no defined value.
+
