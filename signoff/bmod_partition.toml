@@ -14,6 +14,30 @@ sdc = ["flow/partition/bmod_partition_func.sdc"]
 name = "shift"
 sdc = ["flow/partition/bmod_partition_shift.sdc"]
 
+# PORT BUDGETS
+# Every partition port is registered at its pin and timed to a top register up to about 300 um away,
+# as derived in the specification under Partition ports.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.540]
+output_ns = [0.0, 0.465]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -14,6 +14,12 @@ sdc = ["flow/top/tandil_bmod_func.sdc"]
 name = "shift"
 sdc = ["flow/top/tandil_bmod_shift.sdc"]
 
+# The slot-0 mark is sampled with the strobe, so it takes the strobe's budget.
+[[timing.port]]
+name = "frame_start"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
 [[macro]]
 name = "fakeram_256x64"
 

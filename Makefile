@@ -1,0 +1,169 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RTL_DIR ?= rtl
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, so it is barred with the platform's own list.
+# Synthesis maps to LVT alone, and repair takes SLVT only where a path needs it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+RTL_PACKAGES = $(RTL_DIR)/bmod_pkg.sv $(RTL_DIR)/bmod_const_pkg.sv
+RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
+STAMP = $(PYTHON) flow/scripts/stamp.py
+SETTINGS = -- "$(RTL_DIR)" "$(DONT_USE)"
+
+.PHONY: FORCE
+FORCE:
+
+# Each stage runs when the content key of its inputs changes, and keeps that key in its .done file.
+
+# PARTITION
+PART = build/partition
+PART_RESULTS = $(PART)/results/asap7/bmod_partition/base
+PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(PART)
+PART_SDCS = flow/partition/bmod_partition_func.sdc flow/partition/bmod_partition_shift.sdc
+PART_FLOORPLAN = flow/partition/floorplan.mk flow/scripts/partition_macros.tcl flow/scripts/scan_controls.tcl \
+  flow/scripts/partition_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pdn.tcl
+PART_PLACE = flow/partition/place.mk flow/scripts/place_repair.tcl flow/scripts/place_connect.tcl
+
+.PHONY: synth-partition floorplan-partition place-partition ci-flow abstract-partition
+synth-partition: $(PART)/synth.done
+floorplan-partition: $(PART)/floorplan.done
+place-partition: $(PART)/report.done
+abstract-partition: $(PART)/abstract.done
+
+$(PART)/synth.key: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/partition/config.mk $(SETTINGS)
+
+$(PART)/synth.done: $(PART)/synth.key
+	rm -f $(PART_RESULTS)/1_*
+	$(PART_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	grep "cells$$" $(PART)/reports/asap7/bmod_partition/base/synth_stat.txt
+	cp $< $@
+
+$(PART)/floorplan.key: $(PART)/synth.done FORCE
+	@$(STAMP) $@ $< $(PART_FLOORPLAN) flow/partition/config.mk $(PART_SDCS) $(SETTINGS)
+
+$(PART)/floorplan.done: $(PART)/floorplan.key
+	$(PYTHON) flow/scripts/outline.py $(PART)/reports/asap7/bmod_partition/base/synth_stat.txt \
+	  flow/partition/config.mk > $(PART)/outline.mk.tmp
+	mv $(PART)/outline.mk.tmp $(PART)/outline.mk
+	grep "^#" $(PART)/outline.mk
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	cp $< $@
+
+$(PART)/place.key: $(PART)/floorplan.done FORCE
+	@$(STAMP) $@ $< $(PART_PLACE) $(SETTINGS)
+
+$(PART)/place.done: $(PART)/place.key
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+	cp $< $@
+
+$(PART)/report.key: $(PART)/place.done FORCE
+	@$(STAMP) $@ $< flow/scripts/place_report.tcl $(PART_SDCS) $(SETTINGS)
+
+$(PART)/report.done: $(PART)/report.key
+	rm -f $(PART)/place_report.log
+	full=1; for sdc in $(PART_SDCS); do \
+	  $(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/place_report.tcl \
+	    RUN_LOG_NAME_STEM=place_report_$$(basename $$sdc .sdc) BMOD_STAGE=3_place BMOD_SDC_FILE=$$sdc \
+	    BMOD_FULL_REPORT=$$full >> $(PART)/place_report.log || exit 1; \
+	  full=0; \
+	done
+	grep "^figure" $(PART)/place_report.log
+	cp $< $@
+
+ci-flow: $(PART)/report.done
+	$(PYTHON) flow/scripts/ci_check.py $(PART)/place_report.log $(PART_SDCS)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb \
+	  flow/partition/config.mk $(PART)/outline.mk
+
+# The floorplan check must reject a copy of the settings whose utilization target the outline misses.
+.PHONY: ci-floorplan-bad
+ci-floorplan-bad: $(PART)/report.done
+	mkdir -p $(PART)/bad
+	sed 's/^export BMOD_UTILIZATION = .*/export BMOD_UTILIZATION = 0.60/' flow/partition/floorplan.mk \
+	  > $(PART)/bad/floorplan.mk
+	sed 's|^include flow/partition/floorplan.mk|include $(PART)/bad/floorplan.mk|' flow/partition/config.mk \
+	  > $(PART)/bad/config.mk
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb \
+	  $(PART)/bad/config.mk $(PART)/outline.mk
+
+$(PART)/abstract.key: $(PART)/place.done FORCE
+	@$(STAMP) $@ $< flow/scripts/write_abstract.tcl flow/partition/bmod_partition_func.sdc $(SETTINGS)
+
+$(PART)/abstract.done: $(PART)/abstract.key
+	mkdir -p $(PART)/abstract
+	for corner in slow typical fast; do \
+	  $(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner BMOD_CORNER=$$corner BMOD_STAGE=3_place BMOD_ABSTRACT=$(PART)/abstract || exit 1; \
+	done
+	cp $< $@
+
+# TOP
+TOP = build/top
+TOP_RESULTS = $(TOP)/results/asap7/tandil_bmod/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP) BMOD_PARTITION_VIEWS=$(PART)/abstract
+TOP_SDCS = flow/top/tandil_bmod_func.sdc flow/top/tandil_bmod_shift.sdc
+TOP_FLOORPLAN = flow/top/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/scan_controls.tcl \
+  flow/scripts/top_floorplan_post.tcl flow/scripts/port_registers.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl
+TOP_PLACE = flow/top/place.mk flow/scripts/place_repair.tcl flow/scripts/place_connect.tcl
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(TOP)/synth.done
+floorplan-top: $(TOP)/floorplan.done
+place-top: $(TOP)/report.done
+
+# Synthesis reads the partition as a black box, so it needs the abstract to exist but not to be current.
+$(TOP)/synth.key: FORCE | $(PART)/abstract.done
+	@$(STAMP) $@ $(RTL_FILES) flow/top/config.mk $(SETTINGS)
+
+$(TOP)/synth.done: $(TOP)/synth.key
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	grep "cells$$" $(TOP)/reports/asap7/tandil_bmod/base/synth_stat.txt
+	cp $< $@
+
+$(TOP)/floorplan.key: $(TOP)/synth.done $(PART)/abstract.done FORCE
+	@$(STAMP) $@ $< $(PART)/abstract.done $(TOP_FLOORPLAN) flow/top/config.mk $(TOP_SDCS) $(SETTINGS)
+
+$(TOP)/floorplan.done: $(TOP)/floorplan.key
+	$(PYTHON) flow/scripts/top_outline.py $(PART)/abstract/bmod_partition.lef flow/top/config.mk \
+	  > $(TOP)/outline.mk.tmp
+	mv $(TOP)/outline.mk.tmp $(TOP)/outline.mk
+	grep "^#" $(TOP)/outline.mk
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	cp $< $@
+
+$(TOP)/place.key: $(TOP)/floorplan.done FORCE
+	@$(STAMP) $@ $< $(TOP_PLACE) $(SETTINGS)
+
+$(TOP)/place.done: $(TOP)/place.key
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+	cp $< $@
+
+$(TOP)/report.key: $(TOP)/place.done FORCE
+	@$(STAMP) $@ $< flow/scripts/place_report.tcl $(TOP_SDCS) $(SETTINGS)
+
+$(TOP)/report.done: $(TOP)/report.key
+	rm -f $(TOP)/place_report.log
+	full=1; for sdc in $(TOP_SDCS); do \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/place_report.tcl \
+	    RUN_LOG_NAME_STEM=place_report_$$(basename $$sdc .sdc) BMOD_STAGE=3_place BMOD_SDC_FILE=$$sdc \
+	    BMOD_FULL_REPORT=$$full >> $(TOP)/place_report.log || exit 1; \
+	  full=0; \
+	done
+	grep "^figure" $(TOP)/place_report.log
+	cp $< $@
+
+# CI
+# The steps themselves and their order are in scripts/ci_steps.sh.
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh

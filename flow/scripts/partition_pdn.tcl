@@ -1,0 +1,20 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The supply pins are the M5 straps, which the top reaches by via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAM GRID
+# The SRAMs' M4 rails are reached from the M5 straps that cross them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,2 @@
+source flow/scripts/scan_swap.tcl
+source flow/scripts/port_registers.tcl

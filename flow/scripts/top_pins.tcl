@@ -1,0 +1,83 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set side $::env(BMOD_PARTITION_SIDE)
+set channel $::env(BMOD_CHANNEL_WIDTH)
+set strip $::env(BMOD_STRIP_WIDTH)
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+
+proc pins_matching { block patterns } {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Places pins from one centre along an edge, a fixed pitch apart. Pins are 0.6 um long,
+# so a centre sits 0.3 um inside the die.
+proc place_row { names layer pitch x y dx dy } {
+  set tech [ord::get_db_tech]
+  set wire [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+  set index 0
+  foreach name $names {
+    set px [expr {$x + $index * $pitch * $dx}]
+    set py [expr {$y + $index * $pitch * $dy}]
+    if { $dx != 0 } {
+      set size [list $wire 0.6]
+    } else {
+      set size [list 0.6 $wire]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $px $py] -pin_size $size
+    incr index
+  }
+}
+
+# SYMBOL STREAM: WEST EDGE AT THE SPINE
+set stream [pins_matching $block {s_axis_*}]
+set pitch 0.144
+set spine_middle [expr {$height - $::env(BMOD_MARGIN) - $side - $channel / 2}]
+set start [expr {$spine_middle - ([llength $stream] - 1) * $pitch / 2}]
+place_row $stream M4 $pitch 0.3 $start 0 1
+
+# CONTROL AND TEST: NORTH EDGE OVER THE HUB
+# Centred on the channel between P0 and P1, the hub's west end, so that their pin registers
+# can sit in the channel under the pins.
+set control [pins_matching $block {clk rst_n frame_strobe frame_start scan_en test_mode scan_in* scan_out*}]
+set channel_middle [expr {$::env(BMOD_MARGIN) + $side + $channel / 2}]
+set pitch 0.576
+set start [expr {$channel_middle - ([llength $control] - 1) * $pitch / 2}]
+place_row $control M7 $pitch $start [expr {$height - 0.3}] 1 0
+
+# AHB-LITE: NORTH EDGE OVER THE EAST STRIP
+set fabric [pins_matching $block {hclk ahb_*}]
+set pitch [expr {floor(($strip - 1.0) / [llength $fabric] / 0.064) * 0.064}]
+if { $pitch < 0.192 } {
+  utl::error FLW 931 "[llength $fabric] AHB pins do not fit over the east strip"
+}
+set start [expr {$width - $strip + 0.5}]
+place_row $fabric M7 $pitch $start [expr {$height - 0.3}] 1 0
+
+# DAC SAMPLES: THE NOTCH'S INNER EDGES, FROM THE INNER CORNER
+# dac_i runs down the notch's west edge, dac_q along its north edge.
+set pitch 0.144
+place_row [pins_matching $block {dac_i* dac_valid}] M4 $pitch [expr {$width / 2 - 0.3}] \
+  [expr {$height / 2 - 1.0}] 0 -1
+place_row [pins_matching $block {dac_q*}] M5 $pitch [expr {$width / 2 + 1.0}] \
+  [expr {$height / 2 + 0.3}] 1 0
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0 } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { [llength $unplaced] } {
+  utl::error FLW 932 "pins without a place: $unplaced"
+}

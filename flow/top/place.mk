@@ -1,0 +1,12 @@
+export PLACE_DENSITY = 0.55
+
+# As in the partition, timing-driven placement stalls on rebuffering; setup is repaired after it.
+export GPL_TIMING_DRIVEN = 0
+
+# Repeaters on nets that cross a partition are first dropped over it, up to 60 um from the
+# nearest row, which is beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
+
+# HOOKS
+export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_connect.tcl

@@ -1,0 +1,13 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization
+p01,2026-12-20,partition,floorplan failed in macro placement,,,,,n/a,,33805 (synthesis),
+p02,2026-12-20,partition,global placement stopped after 10 min,,,,,n/a,,33805 (synthesis),
+p03,2026-12-20,partition,detailed placement,54.8,0.0,,,n/a,4375.9,29448,0.495
+p04,2026-12-20,partition,detailed placement,89.6,0.0,-3.5,0.100,n/a,4298.7,28904,0.507
+p05,2026-12-20,partition,detailed placement,80.1,0.0,-3.5,0.100,n/a,4353.6,29074,0.511
+p06,2026-12-20,partition,detailed placement,16.3,0.0,-4.1,0.099,n/a,4015.4,27329,0.513
+t01,2026-12-20,top,detailed placement,-27.0,-27.0,2.7,0.100,n/a,5257.6,36339,0.801
+t02,2026-12-20,top,detailed placement failed (3 repeaters not legalized),,,,,n/a,,,
+t03,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0.801
+p07,2026-12-20,partition,detailed placement,16.3,0.0,-4.1,0.099,n/a,4015.4,27329,0.513
+t04,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0.801
+t05,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0.801

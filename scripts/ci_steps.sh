@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+# Each step logs to build/ci/STEP.log. The function lane and the flow lane run side by side.
+CI=build/ci
+PART_RESULTS=build/partition/results/asap7/bmod_partition/base
+TOP_RESULTS=build/top/results/asap7/tandil_bmod/base
+rm -rf "$CI"
+mkdir -p "$CI"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$CI/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$CI/results.txt"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $CI/$name.log" | tee -a "$CI/results.txt"
+    tail -20 "$CI/$name.log"
+  fi
+}
+
+# A check that must reject a bad input: the step passes only when the command fails.
+must_fail() {
+  ! "$@"
+}
+
+# FUNCTION LANE
+function_lane() {
+  step top_function signoff run signoff/tandil_bmod.toml -j 6 --only lock,design,bench,coverage,mutants --out "$CI/signoff_top"
+  step partition_function signoff run signoff/bmod_partition.toml -j 2 --only lock,design,bench --out "$CI/signoff_partition"
+  step spectrum python3 scripts/check_spectrum.py
+  step spectrum_rejects_no_rotation must_fail python3 scripts/check_spectrum.py --no-rotation
+}
+
+# FLOW LANE
+flow_lane() {
+  step partition_flow make ci-flow NUM_CORES=6
+  step partition_early signoff run signoff/bmod_partition.toml -j 6 --early "$PART_RESULTS/3_place.odb" --out "$CI/early_partition"
+  step floorplan_rejects_bad_outline must_fail make ci-floorplan-bad
+  step top_synthesis make synth-top NUM_CORES=6
+  step top_early signoff run signoff/tandil_bmod.toml -j 6 --early "$TOP_RESULTS/1_synth.v" --out "$CI/early_top"
+}
+
+function_lane &
+function_pid=$!
+flow_lane
+wait $function_pid
+
+passed=$(grep -c "^PASS" "$CI/results.txt")
+failed=$(grep -c "^FAIL" "$CI/results.txt")
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
