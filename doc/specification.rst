@@ -479,7 +479,9 @@ A partition holds about 4,100 um² of cells after scan, tree and repair (26,000 
      - about 3,150 um² of top cells (20,000 at 0.158 um²) over 9,620 um², as an upper bound
      - 33% at most
 
-The hub's content (channelizer, sequencer, broadcaster, DAC registers) is most of the top's cells, so we expect it near 30%, which leaves room for the converging buses and their repeaters. The top placement run will measure it.
+The hub's content (channelizer, sequencer, broadcaster, DAC registers) is most of the top's cells, so we expect it near 30%, which leaves room for the converging buses and their repeaters.
+
+The first placements moved these numbers. The placed partition holds 4,015 um² of cells before the tree (run p07) and its outline carries 5% for the tree and hold buffers, so P is 120.96 um and the L is 416.88 x 265.68 um. The top's own logic is 34,373 cells rather than 20,000 (see Cells), 5,323 um² placed (run t03), which fills the top's own area of about 24,500 um² to 22%. The spine is 10.8 um wide east of the inner corner, because the core margin comes out of the channel under P3.
 
 Placement
 ~~~~~~~~~
@@ -648,19 +650,25 @@ Cells
    :header-rows: 1
 
    * - level
-     - cells (estimate)
+     - cells planned
+     - cells after synthesis
      - SRAMs
    * - partition
      - 26,000 each
+     - 26,475 each at ``SPAN`` = 12 (28,235 at ``SPAN`` = 16)
      - 5
    * - top's own
-     - 20,000
+     - 20,000, corrected to 34,400
+     - 34,373
      - 2
    * - bank
-     - 4 x 26,000 + 20,000 = 124,000
+     - 4 x 26,000 + 20,000 = 124,000, corrected to 140,300
+     - 4 x 26,475 + 34,373 = 140,273
      - 22
 
-``SPAN`` sets most of the partition's size. The RTL is written for 12, 16 or 20, and ``SPAN`` is set once, at the first synthesis, to the value that brings the partition nearest 26,000 cells. ``bmod_pkg`` holds 16 until then. The partition outline then follows for 52% utilization, the top outline follows from P, and the die area joins the limits at RTL freeze. The cell counts of the first synthesis will be recorded in its run record.
+``SPAN`` sets most of the partition's size. The RTL is written for 12, 16 or 20, and ``SPAN`` was set once, at the first synthesis, to the value that brings the partition nearest 26,000 cells. The flow's synthesis gave 28,235 cells at 16 (run p04's netlist) and 26,475 at 12 (run p07's), so ``SPAN`` is 12.
+
+The top's own logic came out at 34,373 cells (run t04's netlist), well over the planned 20,000. The channelizer alone is about 28,300 cells in a unit synthesis: the eight polyphase multipliers take about 1,450 cells each, the 1,728-flop branch history and the transform take most of the rest. We correct the planned size of the top's own logic to 34,400 cells. The locked cell limit of 40,000 still holds it, and the hub keeps room for it (see Floorplan). The partition outline follows for 52% utilization, the top outline follows from P, and the die area joins the limits at RTL freeze.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -726,7 +734,13 @@ Every partition port is a register at the pin, timed against a top register acro
 - the partition keeps its pin-to-register wire (within 20 um) and setup for an input, or its clock-to-output and pin wire for an output, taken from the placed partition,
 - the top gets the rest, as the input delay or output delay of the partition's constraints, and must fit its repeated wire over the lengths under Floorplan.
 
-The values will be set from the floorplan, once the partition's placement gives its own share and the top's first placement gives the wire delay.
+We timed the longest such path, 300 um on M6 from a DFFHQNx2 through two BUFx12f repeaters to a DFFHQNx1, in OpenSTA at the slow corner with the 5% late derate. The data arrives 224 ps after the clock and the capture register needs 23 ps of setup. Of the 913 ps the path uses about 280 ps, including about 55 ps inside the partition for a pin register within 20 um and its setup. The remaining 633 ps are split evenly between the levels.
+
+- Input: the top gets its 224 ps to the pin plus 316 ps, so the largest input delay is 540 ps.
+- Output: the top gets 124 ps of wire and repeaters, 23 ps of setup and 318 ps, so the largest output delay is 465 ps.
+- The fastest outside path is a top register's clock-to-output at the fast corner, about 25 ps, so the smallest input delay is 25 ps. The top register needs the data held 10 ps past its edge, so the smallest output delay is -10 ps.
+
+Every port of the partition takes these budgets in ``func``. In ``shift`` the ports take 3.0 ns in and out, as the top's.
 
 .. list-table::
    :header-rows: 1
@@ -734,27 +748,21 @@ The values will be set from the floorplan, once the partition's placement gives 
    * - group
      - direction
      - far end at the top
-     - budget
    * - ``sym_*``
      - in
      - skid buffer, mid-spine
-     - to be set from the floorplan
    * - ``sym_afull``
      - out
      - router head check
-     - to be set from the floorplan
    * - ``ctx_*``, ``seq_sync``, ``rst_n``
      - in
      - hub, north side
-     - to be set from the floorplan
    * - ``cfg_*``
      - in and out
-     - retiming registers in the spine
-     - to be set from the floorplan
+     - register block
    * - ``smp_*``
      - out
-     - channelizer input registers
-     - to be set from the floorplan
+     - hub input registers
 
 Threshold voltages and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
