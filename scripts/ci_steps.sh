@@ -39,7 +39,7 @@ flow_lane() {
   step partition_early signoff run signoff/bmod_partition.toml -j 6 --early "$PART_RESULTS/3_place.odb" --out "$CI/early_partition"
   step floorplan_rejects_bad_outline must_fail make ci-floorplan-bad
   step top_synthesis make synth-top NUM_CORES=6
-  step top_early signoff run signoff/tandil_bmod.toml -j 6 --early "$TOP_RESULTS/1_synth.v" --out "$CI/early_top"
+  step top_early signoff run signoff/tandil_bmod.toml -j 6 --early "$TOP_RESULTS/1_2_yosys.v" --out "$CI/early_top"
 }
 
 function_lane &

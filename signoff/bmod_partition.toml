@@ -2,7 +2,7 @@ include = "signoff/bmod_partition.limits.toml"
 design = "designs/bmod_partition.json"
 
 [files]
-synth = "build/partition/results/asap7/bmod_partition/base/1_synth.v"
+synth = "build/partition/results/asap7/bmod_partition/base/1_2_yosys.v"
 odb = "build/partition/results/asap7/bmod_partition/base/6_final.odb"
 gds = "build/partition/results/asap7/bmod_partition/base/6_final.gds"
 

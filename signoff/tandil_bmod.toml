@@ -2,7 +2,7 @@ include = "signoff/tandil_bmod.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/top/results/asap7/tandil_bmod/base/1_synth.v"
+synth = "build/top/results/asap7/tandil_bmod/base/1_2_yosys.v"
 odb = "build/top/results/asap7/tandil_bmod/base/6_final.odb"
 gds = "build/top/results/asap7/tandil_bmod/base/6_final.gds"
 
