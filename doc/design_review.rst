@@ -3,7 +3,7 @@ Design review
 
 Before design work the plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and kept only the faults they could show (O for ordinary operation, L for limits, errors and mode changes, B for budgets). A second review of the revised plan added R1 to R5. The table gives each failing case, the fix now in the specification or the reason for none, and the run that covers it.
 
-No covering run exists yet. The testbench, the reference model's spectrum check and the flow are being written, so every entry in the last column is still to be run.
+Every bench run named below exists and passes bit-exactly against the reference model, and the spectrum check and the placement runs exist. The covering runs that need a clock tree or a routed database (the hold at FF and SS on SRAM inputs, the hold-buffer share, the B0 delta count, the B0 SDC check) and the four-state simulation are not run yet, and the entries that name them say so.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ No covering run exists yet. The testbench, the reference model's spectrum check 
      - "8 at SPAN = 16" can be read as 8 MACs per rail, which doubles the filter.
      - minor
      - ``SPAN``/4 per rail, so 4 per rail and 8 in all at ``SPAN`` = 16.
-     - Flow run placement (multiplier and cell counts of the first synthesis, in its run record).
+     - Flow runs p04 and p07 (cell counts of the first synthesis at ``SPAN`` 16 and 12, under Cells in the specification), and the RRC unit's 8 MACs at ``SPAN`` = 16.
    * - L1
      - A synchronous reset with the clock-gate enables low. Contexts keep 8PSK and the old frequency through the reset, and are unknown after power-up.
      - serious
@@ -98,22 +98,22 @@ No covering run exists yet. The testbench, the reference model's spectrum check 
      - The cell limit of 52,000 is twice the 26,000 estimate, so the size check passes a partition far above plan.
      - minor
      - No change. The limit is a ceiling, because synthesis settings alone move the count by half. ``SPAN`` is chosen against the measured count, and the outline follows the measured placed area.
-     - Flow run placement (cell counts against 26,000 and 20,000, in its run record).
+     - Flow runs p07 and t04: 26,475 partition cells and 34,373 top cells after synthesis, against the limits' 52,000 and 40,000.
    * - B5
      - H = 2P + 12 puts the notch's top edge in the middle of the spine, which leaves 6 um east of the inner corner.
      - minor
      - H = 2P + 24, with P3 12 um above the south edge.
-     - Flow run floorplan check (channel widths and the spine's clearance above the notch).
+     - Top placement run t03 (channels of 12 um, spine 10.8 um east of the inner corner). The project's own check of channel widths at the top is not written yet.
    * - B6
      - The hub is at least 7,300 um² against about 3,150 um² of top cells, so it can't reach the 55% of the first plan.
      - minor
      - e sized for the east strip's content (30 um first cut). The hub is then 74 x 130 um at about a third utilization, with room for the converging buses.
-     - Flow run placement of the top (hub utilization).
+     - Top placement run t03: the top's own cells fill about 22% of the top's own area.
    * - R1
      - The transform puts carrier ``c`` at ``c`` x 66.41 MHz, so carrier 8 sits at 531.25 MHz, exactly half the output rate. With 0.25 roll-off it spans 510.5 to 552.0 MHz, and the part above 531.25 MHz comes out at the other end of the band. A model with the same transform matches bit for bit, so only a spectrum check shows it.
      - serious
      - Output sample ``n`` is multiplied by exp(j pi n/16), a fixed rotation of period 32. Carriers then sit at (``c`` + 0.5) x 66.41 MHz and none crosses the band edge.
-     - Bench run single carriers (carrier 8 against the model), and the spectrum check in the model.
+     - Bench run single carriers (carrier 8 against the model), and the spectrum check (each carrier inside its channel; it fails with the rotation held at index 0).
    * - R2
      - Switching frequency and gain one filter group delay after the modulation still fails. The first half of a new burst's first pulse leaves at the old slot's gain, and the tails of the last symbols take the next slot's context.
      - serious
