@@ -29,12 +29,21 @@ PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(PART)
 PART_SDCS = flow/partition/bmod_partition_func.sdc flow/partition/bmod_partition_shift.sdc
 PART_FLOORPLAN = flow/partition/floorplan.mk flow/scripts/partition_macros.tcl flow/scripts/scan_controls.tcl \
   flow/scripts/partition_pins.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pdn.tcl
-PART_PLACE = flow/partition/place.mk flow/scripts/place_repair.tcl flow/scripts/place_connect.tcl
+PART_PLACE = flow/partition/place.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+  flow/scripts/place_connect.tcl
+
+PART_CTS = flow/partition/cts.mk flow/scripts/cts_sram_detach.tcl flow/scripts/cts_sram_attach.tcl \
+  flow/scripts/cts_repair.tcl flow/scripts/cts_report.tcl flow/scripts/scan_controls.tcl
 
 .PHONY: synth-partition floorplan-partition place-partition ci-flow abstract-partition
+.PHONY: cts-partition grt-partition route-partition final-partition
 synth-partition: $(PART)/synth.done
 floorplan-partition: $(PART)/floorplan.done
 place-partition: $(PART)/report.done
+cts-partition: $(PART)/cts.done
+grt-partition: $(PART)/grt.done
+route-partition: $(PART)/route.done
+final-partition: $(PART)/final.done
 abstract-partition: $(PART)/abstract.done
 
 $(PART)/synth.key: FORCE
@@ -78,6 +87,41 @@ $(PART)/report.done: $(PART)/report.key
 	grep "^figure" $(PART)/place_report.log
 	cp $< $@
 
+$(PART)/cts.key: $(PART)/place.done FORCE
+	@$(STAMP) $@ $< $(PART_CTS) $(PART_SDCS) $(SETTINGS)
+
+$(PART)/cts.done: $(PART)/cts.key
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	grep "^SRAM\|^figure" $(PART)/logs/asap7/bmod_partition/base/4_1_cts.log
+	cp $< $@
+
+# Global routing is judged on its own before the detailed route.
+$(PART)/grt.key: $(PART)/cts.done FORCE
+	@$(STAMP) $@ $< $(SETTINGS)
+
+$(PART)/grt.done: $(PART)/grt.key
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-grt
+	grep "GRT-0096\|GRT-0018\|Total " $(PART)/logs/asap7/bmod_partition/base/5_1_grt.log
+	cp $< $@
+
+$(PART)/route.key: $(PART)/grt.done FORCE
+	@$(STAMP) $@ $< $(SETTINGS)
+
+$(PART)/route.done: $(PART)/route.key
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep "DRT-0267\|Number of violations" $(PART)/logs/asap7/bmod_partition/base/5_2_route.log | tail -2
+	cp $< $@
+
+$(PART)/final.key: $(PART)/route.done FORCE
+	@$(STAMP) $@ $< flow/scripts/final_report.tcl $(PART_SDCS) $(SETTINGS)
+
+$(PART)/final.done: $(PART)/final.key
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/final_report.tcl \
+	  RUN_LOG_NAME_STEM=final_report BMOD_SDC_FILE=flow/partition/bmod_partition_func.sdc > $(PART)/final_report.log
+	grep "^figure" $(PART)/final_report.log
+	cp $< $@
+
 ci-flow: $(PART)/report.done
 	$(PYTHON) flow/scripts/ci_check.py $(PART)/place_report.log $(PART_SDCS)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb \
@@ -94,16 +138,35 @@ ci-floorplan-bad: $(PART)/report.done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(PART_RESULTS)/3_place.odb \
 	  $(PART)/bad/config.mk $(PART)/outline.mk
 
-$(PART)/abstract.key: $(PART)/place.done FORCE
+# The views come from the routed database once the partition has been routed, else from placement,
+# so that the top can start early and CI's top synthesis never waits for a route.
+PART_VIEW_DONE = $(if $(wildcard $(PART)/final.done),final,place)
+PART_VIEW_STAGE = $(if $(wildcard $(PART)/final.done),6_final,3_place)
+
+$(PART)/abstract.key: $(PART)/$(PART_VIEW_DONE).done FORCE
 	@$(STAMP) $@ $< flow/scripts/write_abstract.tcl flow/partition/bmod_partition_func.sdc $(SETTINGS)
 
 $(PART)/abstract.done: $(PART)/abstract.key
 	mkdir -p $(PART)/abstract
 	for corner in slow typical fast; do \
 	  $(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/write_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner BMOD_CORNER=$$corner BMOD_STAGE=3_place BMOD_ABSTRACT=$(PART)/abstract || exit 1; \
+	    RUN_LOG_NAME_STEM=abstract_$$corner BMOD_CORNER=$$corner BMOD_STAGE=$(PART_VIEW_STAGE) \
+	    BMOD_ABSTRACT=$(PART)/abstract || exit 1; \
 	done
 	cp $< $@
+
+# SCAN
+# The shift simulation runs on the final netlist. It must reject a copy in which one scan flop's
+# enable is tied low, so that the flop loads its functional input in the middle of the chain.
+.PHONY: check-scan check-scan-bad
+check-scan: $(PART)/final.done
+	$(PYTHON) scripts/check_scan.py $(PART_RESULTS)/6_final.v $(PART)/check_scan
+
+check-scan-bad: $(PART)/final.done
+	mkdir -p $(PART)/bad
+	perl -0pe 's/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^()]*\)/$${1}1\x27b0)/' $(PART_RESULTS)/6_final.v \
+	  > $(PART)/bad/6_final_scan_enable.v
+	$(PYTHON) scripts/check_scan.py $(PART)/bad/6_final_scan_enable.v $(PART)/bad/check_scan
 
 # TOP
 TOP = build/top
@@ -161,6 +224,10 @@ $(TOP)/report.done: $(TOP)/report.key
 	done
 	grep "^figure" $(TOP)/place_report.log
 	cp $< $@
+
+# TOP BACK END
+# Clock tree, routing, views and GDS of the top.
+-include flow/top/backend.mk
 
 # CI
 # The steps themselves and their order are in scripts/ci_steps.sh.

@@ -37,3 +37,4 @@ export SKIP_REPORT_METRICS = 1
 
 include flow/partition/floorplan.mk
 include flow/partition/place.mk
+include flow/partition/cts.mk

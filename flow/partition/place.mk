@@ -5,5 +5,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 
 # HOOKS
+# Chains are stitched by location once global placement has placed the flops.
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_connect.tcl
