@@ -11,3 +11,8 @@ t03,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0
 p07,2026-12-20,partition,detailed placement,16.3,0.0,-4.1,0.099,n/a,4015.4,27329,0.513
 t04,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0.801
 t05,2026-12-20,top,detailed placement,-22.4,-90.4,-10.5,0.100,n/a,5322.7,36574,0.801
+p08,2026-12-20,partition,detailed placement,12.7,0.0,-3.5,0.099,n/a,4015.8,27333,0.513
+p09,2026-12-20,partition,global route (detailed route stopped),1.2,0.0,6.0,0.000,n/a,,,
+p10,2026-12-20,partition,GDS and sign-off (fails slack and electrical),-4.6,-13.7,-16.9,0.000,0,4216.9,28879,0.527
+t06,2026-12-20,top,clock tree (global route did not converge),-33.2,-104.6,5.9,1689,n/a,5589.3,38808,0.805
+t07,2026-12-20,top,global route failed (122 overflow at the inner corner),-40.0,-174.3,2.3,122,n/a,5611.3,39172,0.805

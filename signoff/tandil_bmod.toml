@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while clk is low, where each core chain leaves a partition, so that every crossing between levels holds for half a cycle in scan shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

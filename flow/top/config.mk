@@ -43,3 +43,5 @@ export SKIP_REPORT_METRICS = 1
 
 include flow/top/floorplan.mk
 include flow/top/place.mk
+include flow/top/cts.mk
+include flow/top/route.mk

@@ -8,5 +8,7 @@ export GPL_TIMING_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
 
 # HOOKS
+# Chains are stitched by location once global placement has placed the flops.
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan_stitch.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_connect.tcl

@@ -1,0 +1,16 @@
+# CLOCK TREE
+# BUFx12 throughout, as in the partition. The SRAMs' and the partitions' clock pins are taken off
+# the clock net before the tree is built and hung on it afterwards (flow/scripts/top_cts_attach.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = flow/scripts/top_cts_detach.tcl
+
+# REPAIR AFTER THE TREE
+# The port budgets follow the built tree, so the flow's own repair is replaced by one that
+# reads the SDC again first (flow/scripts/top_cts_repair.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/top_cts_repair.tcl
+export BMOD_SDC = flow/top/tandil_bmod_func.sdc
+
+# Hold is closed 6 ps beyond its requirement, as in the partition, since flat timing reads hold
+# a few ps worse at the partition boundary than the abstract does.
+export HOLD_SLACK_MARGIN = 6
