@@ -6,20 +6,22 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ## Targets and measured figures
 
-Figures are from placement with ideal clocks: no level has a clock tree or routing yet, so nothing below is signed off.
+Nothing below is signed off. The partition is routed and has had a whole sign-off run (p10, `SIGNOFF OPEN`). The top has its scan chains and clock tree, but global route stops with 122 overflow at the inner corner (t07), so it has no routed database, GDS or layout sign-off yet.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition WNS +16.3 ps, TNS 0; top WNS -22.4 ps, TNS -90.4 ps (placed, 28 ps uncertainty, 5% OCV, scan flops and clock gates in) | p07, t04 at 17852ee |
+| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition routed: WNS -4.6 ps, TNS -13.7 ps (sign-off, extracted); top placed: WNS -22.4 ps, TNS -90.4 ps (28 ps uncertainty, 5% OCV, scan flops and clock gates in) | p10 at 379fe67, t04 at 17852ee |
 | placed slack at this stage | WNS -47 ps or better | met at both levels | p07, t04 at 17852ee |
-| hold uncertainty | 5 ps (A0), 10 ps (B0) | in the SDCs; hold not repaired yet (partition -4.1 ps, top -10.5 ps before any tree) | p07, t04 |
-| max transition | 150 ps (A0), 110 ps (B0) | set in the SDCs; not measured yet | |
+| hold at 5 ps uncertainty (A0) | no hold miss | partition routed: -2.1 ps functional, -16.9 ps in scan shift (sign-off); top not routed | p10 at 379fe67 |
+| SRAM-input hold (B1) | met at FF and SS | partition: +43.8 ps at FF, +128.4 ps at SS | p10 at 379fe67 |
+| max transition | 150 ps (A0), 110 ps (B0) | partition: 158.4 ps on 78 pins | p10 at 379fe67 |
 | port budgets | stream 425 ps, strobe 470 ps, DAC 330 ps, AHB 2.0 ns | in the SDCs from the mean clock arrival; `signoff run --early` passes sdc at both levels | CI at 2d9a8e9 |
-| SLVT share | at most 28% | not measured yet (synthesis maps to LVT, repair adds SLVT) | |
-| hold buffers | under 10% of cell area per level | not measured yet | |
+| SLVT share | at most 28% | partition 0.8%; top not measured | p10 at 379fe67 |
+| hold buffers | under 10% of cell area per level | partition 1.0%; top not measured | p10 at 379fe67 |
 | partition utilization | 52%, square | 120.96 um square, 51.3% placed, 52.7% with 5% kept for the tree and hold buffers | p07 |
-| top channels | at most 12 um | 12 um between partitions; the spine is 10.8 um east of the inner corner | t03 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run yet | |
+| top channels | at most 12 um | widest channel 11.88 um; the spine clears the notch by 10.80 um against 12 um (open) | t06 at d533745, `scripts/check_targets.py --level top` |
+| port registers at the top | within 30 ps of the mean arrival | 16.3 ps at FF, 33.1 ps at SS after the tree (placement parasitics, open) | t07 at d533745 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.39%; top not run | p10 at 379fe67 |
 | symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | CI at 17852ee |
 | DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | CI at 17852ee |
 | partition size | about 26,000 cells | 26,475 after synthesis at SPAN 12 | p07 |
@@ -29,9 +31,20 @@ Figures are from placement with ideal clocks: no level has a clock tree or routi
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed on the designed floorplan; scan flops are swapped in but the chains are not stitched, and no clock tree, routing, GDS or hand-off view beyond the placed partition's abstract exists yet. The bench (11 runs) passes bit-exactly against the reference model, and the mutant and coverage checks pass. `signoff/pending` lists what a whole run would find open once the routed databases exist; the open work is clock trees, routing, the whole sign-off at both levels, flat timing, the project's own checks of the remaining targets, the B0 ECO and RTL freeze.
+The design is not signed off. Both levels are synthesized at full size and placed on the designed floorplan. The partition is taken through scan stitching, clock tree, routing, GDS and per-corner views, and its whole sign-off run is open on small misses: setup -4.6 ps, functional hold -2.1 ps, scan-shift hold -16.9 ps and slew 158.4 ps on 78 pins. The top has its chains and clock tree but does not route yet: the placer packs the hub's logic against the inner corner, where 122 global-route overflows remain. Every open item stands in `signoff/pending` with its figure and cause.
 
-Surviving mutants and why none can be caught by a check that follows the specification are listed in the specification under Verification. The project's own checks so far are `scripts/check_spectrum.py` (every carrier inside its channel), `scripts/check_floorplan.py` (outline, utilization, keep-outs, pin edge and order, macro orientation, scan flops, routing layers) and the flow's CI report (SDC warnings, unconstrained endpoints, macro placement, supplies); each was seen to fail on a bad input, and CI runs the spectrum and floorplan checks on one.
+The bench (11 runs) passes bit-exactly against the reference model, and the mutant and coverage checks pass; the surviving mutants and why none can be caught by a check that follows the specification are listed in the specification under Verification. The project's own checks are:
+
+| script | checks | state |
+|---|---|---|
+| `scripts/check_spectrum.py` | every carrier inside its own channel, none across the band edge | passes; in CI with a run that must fail |
+| `scripts/check_floorplan.py` | partition outline, utilization, keep-outs, pin edge and order, macro orientation, scan flops, routing layers | passes; in CI with a run that must fail |
+| `flow/scripts/ci_check.py` | SDC read warnings, unconstrained endpoints, macro placement, supplies | passes; in CI |
+| `scripts/check_scan.py` | a shift simulation through every partition chain | passes on the routed partition; no top mode yet |
+| `scripts/check_xprop.py` | no unknown control output after reset (Icarus, synthesized netlists) | fails: `dac_i`/`dac_q` stay unknown at gate level (pending) |
+| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | partition passes; top spine 10.80 um (pending) |
+
+Each was seen to fail on a bad input. Not started yet: flat timing across the hierarchy, the B0 delta count and the B0 SDC check, the B0 ECO, `make signoff` and RTL freeze.
 
 ## Layout of the repository
 
@@ -55,7 +68,8 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` at both levels, the partition through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command (`scripts/ci_steps.sh`): `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the partition, the spectrum check, the partition through placement with its checks and the floorplan check, top synthesis, and `signoff run --early` on both levels; about 15 minutes |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of a level |
+| `make final-partition`, `make cts-top`, `make grt-top` | the partition to GDS and views, the top's clock tree and global route |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/bmod_const.py rtl/bmod_const_pkg.sv` | regenerates the constant package |
