@@ -294,7 +294,7 @@ DAC registers
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` enters through ``bmod_reset_sync`` on ``clk`` and then a reset pipeline of registers to the top's logic and to each partition's ``rst_n`` pin. A ``bmod_sync`` of ``rst_n`` on ``hclk`` gives the slave its view of the core's reset. ``ahb_hresetn`` is used directly (see Resets).
+``rst_n`` enters through ``bmod_reset_sync`` on ``clk`` and then a reset pipeline of registers to the top's logic and to each partition's ``rst_n`` pin. The pipeline's second stage has one register for each unit of the hub (router, registers, plan, broadcaster, sequencer, channelizer, DAC, partitions), and its third stage one for each partition, so that no register drives every reset across the hub. Synthesis keeps these copies apart. A ``bmod_sync`` of ``rst_n`` on ``hclk`` gives the slave its view of the core's reset. ``ahb_hresetn`` is used directly (see Resets).
 
 Arithmetic
 ----------
@@ -424,6 +424,8 @@ No port accepts a transfer while the logic behind it is in reset:
 - The bridge's core half takes its reset from the last stage of the reset pipeline, so no host access reaches core logic that is still in reset. After reset it waits for the request to be low before it takes a new one, and its idle flag stays low until then. The first transfer after the core leaves reset is therefore held in wait states until the core side is ready.
 
 SRAM contents survive a core reset, so the plan banks and the tables need not be written again.
+
+The NCO's phase in use and its table address, and the IFFT's feedback lines, are reset as well, although the function needs neither. The table address would otherwise be unknown until the first carrier step, and an unknown in a feedback line stays there in a gate-level simulation, so the four-state run needs both.
 
 Scan
 ----
@@ -740,7 +742,7 @@ We timed the longest such path, 300 um on M6 from a DFFHQNx2 through two BUFx12f
 - Output: the top gets 124 ps of wire and repeaters, 23 ps of setup and 318 ps, so the largest output delay is 465 ps.
 - The fastest outside path is a top register's clock-to-output at the fast corner, about 25 ps, so the smallest input delay is 25 ps. The top register needs the data held 10 ps past its edge, so the smallest output delay is -10 ps.
 
-Every port of the partition takes these budgets in ``func``. In ``shift`` the ports take 3.0 ns in and out, as the top's.
+Every port of the partition takes these budgets in ``func``. In ``shift`` the ports take 3.0 ns in and out, as the top's, and keep the functional minimums, because the same top registers on the same tree drive and read them.
 
 .. list-table::
    :header-rows: 1

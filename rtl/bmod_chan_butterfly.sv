@@ -4,6 +4,7 @@ module bmod_chan_butterfly #(
   parameter int DEPTH = 1                      // feedback delay
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    combine,     // second half of the span: input meets the delayed sample
   input  logic                    negate,      // real rail of the input enters negated
   input  logic                    swap,        // rails of a delayed difference leave exchanged
@@ -44,12 +45,21 @@ module bmod_chan_butterfly #(
   assign difference_im = head_im - input_im;
 
   // FEEDBACK LINE
+  // The line is cleared by reset because a difference feeds back into it, so an unknown left in it
+  // after power-up would stay in gate-level simulation.
   always_ff @(posedge clk) begin
-    feedback_re[0] <= combine ? difference_re : input_re;
-    feedback_im[0] <= combine ? difference_im : input_im;
-    for (int k = 1; k < DEPTH; k++) begin
-      feedback_re[k] <= feedback_re[k-1];
-      feedback_im[k] <= feedback_im[k-1];
+    if (!rst_n) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        feedback_re[k] <= '0;
+        feedback_im[k] <= '0;
+      end
+    end else begin
+      feedback_re[0] <= combine ? difference_re : input_re;
+      feedback_im[0] <= combine ? difference_im : input_im;
+      for (int k = 1; k < DEPTH; k++) begin
+        feedback_re[k] <= feedback_re[k-1];
+        feedback_im[k] <= feedback_im[k-1];
+      end
     end
   end
 

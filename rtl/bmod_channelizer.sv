@@ -63,6 +63,7 @@ module bmod_channelizer (
 
   bmod_ifft16 u_ifft (
     .clk           (clk),
+    .rst_n         (rst_n),
     .position_next (phase_next[3:0]),
     .in_re         (sample_re),
     .in_im         (sample_im),

@@ -1,6 +1,7 @@
 // Streaming 16-point inverse FFT, radix-2^2 single-path delay feedback, decimation in time.
 module bmod_ifft16 (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic [3:0]         position_next,  // frame cycle of in_* in the next cycle; the carrier is bitrev4 of it
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
@@ -72,6 +73,7 @@ module bmod_ifft16 (
     .DEPTH (1)
   ) u_stage1 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .combine (stage1_combine),
     .negate  (1'b0),
     .swap    (stage1_swap),
@@ -86,6 +88,7 @@ module bmod_ifft16 (
     .DEPTH (2)
   ) u_stage2 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .combine (stage2_combine),
     .negate  (stage2_negate),
     .swap    (1'b0),
@@ -119,6 +122,7 @@ module bmod_ifft16 (
     .DEPTH (4)
   ) u_stage3 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .combine (stage3_combine),
     .negate  (1'b0),
     .swap    (stage3_swap),
@@ -133,6 +137,7 @@ module bmod_ifft16 (
     .DEPTH (8)
   ) u_stage4 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .combine (stage4_combine),
     .negate  (stage4_negate),
     .swap    (1'b0),

@@ -26,9 +26,18 @@ module bmod_nco (
   logic             step;
   logic [31:0]      phi_next;
 
+  // The phase in use is reset because the table address comes from it, and a read from an unknown
+  // address leaves the whole table unknown in simulation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_used <= '0;
+    end else if (prep) begin
+      phase_used <= phase_load ? {phase, 16'd0} : phi[next_carrier];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prep) begin
-      phase_used <= phase_load ? {phase, 16'd0} : phi[next_carrier];
       step_frequency <= frequency;
       step_carrier <= next_carrier;
     end
@@ -73,7 +82,10 @@ module bmod_nco (
   logic [9:0] angle;
 
   always_ff @(posedge clk) begin
-    if (prep) begin
+    if (!rst_n) begin
+      angle_held <= '0;
+      angle <= '0;
+    end else if (prep) begin
       angle_held <= phase_used[31:22];
       angle <= angle_held;
     end

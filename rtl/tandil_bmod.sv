@@ -38,11 +38,22 @@ module tandil_bmod (
   localparam int RESET_LATENCY = 2;
   localparam int DAC_VALID_DELAY = 128 - RESET_LATENCY;
 
+  // Copies of the core reset, one per unit of the hub
+  localparam int RESET_ROUTER = 0;
+  localparam int RESET_REGS = 1;
+  localparam int RESET_PLAN = 2;
+  localparam int RESET_BROADCASTER = 3;
+  localparam int RESET_SEQUENCER = 4;
+  localparam int RESET_CHANNELIZER = 5;
+  localparam int RESET_DAC = 6;
+  localparam int RESET_PARTITIONS = 7;
+  localparam int RESET_COPIES = 8;
+
   // CORE RESET
-  logic       reset_synced;
-  logic       core_rst_n;
-  logic [3:0] partition_rst_n;
-  logic       bridge_rst_n;
+  logic                      reset_synced;
+  logic [RESET_COPIES-1:0]   core_rst_n;
+  logic [3:0]                partition_rst_n;
+  logic                      bridge_rst_n;
 
   bmod_reset_sync u_reset_sync (
     .clk         (clk),
@@ -50,11 +61,20 @@ module tandil_bmod (
     .sync_rst_n  (reset_synced)
   );
 
+  // Each unit of the hub takes its own copy of the released reset, and each partition its own pin
+  // register, so that no one register drives every reset across the hub. Synthesis would merge equal
+  // registers, so each copy is kept.
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_core_reset
+    (* keep *) always_ff @(posedge clk) core_rst_n[k] <= reset_synced;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_partition_reset
+    (* keep *) always_ff @(posedge clk) partition_rst_n[k] <= core_rst_n[RESET_PARTITIONS];
+  end
+
   // The bridge's core half leaves reset last, with the partitions' own pin registers, so no
   // host access reaches logic that is still in reset.
   always_ff @(posedge clk) begin
-    core_rst_n <= reset_synced;
-    partition_rst_n <= {4{core_rst_n}};
     bridge_rst_n <= partition_rst_n[0];
   end
 
@@ -71,7 +91,7 @@ module tandil_bmod (
 
   bmod_router u_router (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RESET_ROUTER]),
     .stream_enable     (stream_enable),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tdest      (s_axis_tdest),
@@ -183,7 +203,7 @@ module tandil_bmod (
 
   bmod_regs u_regs (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_REGS]),
     .cmd_valid          (cmd_valid),
     .cmd_addr           (cmd_addr),
     .cmd_write          (cmd_write),
@@ -233,7 +253,7 @@ module tandil_bmod (
 
   bmod_plan u_plan (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RESET_PLAN]),
     .slot_counts       (slot_counts),
     .swap_request      (swap_request),
     .sequencer_stopped (~armed & ~running),
@@ -256,7 +276,7 @@ module tandil_bmod (
 
   bmod_broadcaster u_broadcaster (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[RESET_BROADCASTER]),
     .enable           (ctx_run),
     .fetch_first      (fetch_first),
     .fetch_next       (fetch_next),
@@ -278,7 +298,7 @@ module tandil_bmod (
 
   bmod_sequencer u_sequencer (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_SEQUENCER]),
     .frame_strobe       (frame_strobe),
     .frame_start        (frame_start),
     .run                (run),
@@ -434,7 +454,7 @@ module tandil_bmod (
 
   bmod_channelizer u_channelizer (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_CHANNELIZER]),
     .scan_en   (scan_en),
     .in_first  (in_first),
     .in_parity (in_parity),
@@ -450,7 +470,7 @@ module tandil_bmod (
     .VALID_DELAY (DAC_VALID_DELAY)
   ) u_dac (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_DAC]),
     .sample_i  (out_i),
     .sample_q  (out_q),
     .dac_i     (dac_i),
