@@ -35,7 +35,7 @@ output_ns = [0.0, 0.465]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]                # the same top registers and tree as in functional operation
 output_ns = [0.0, 3.0]
 
 [[macro]]

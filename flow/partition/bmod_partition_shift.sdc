@@ -40,7 +40,9 @@ foreach port [all_inputs] {
     lappend inputs $port
   }
 }
+# In shift the ports are driven and read by the same top registers on the same tree as in
+# functional operation, so the functional hold budgets stand.
 set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 25 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -10 [all_outputs]

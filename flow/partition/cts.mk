@@ -9,5 +9,8 @@ export PRE_CTS_TCL = flow/scripts/cts_sram_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 
-# Hold is closed 6 ps beyond its requirement, since flat timing reads hold inside a block a few ps worse.
-export HOLD_SLACK_MARGIN = 6
+# Hold is closed 15 ps beyond its requirement: flat timing reads hold inside a block a few ps worse,
+# extraction took up to 8 ps after global route (p10), and B0 adds 5 ps of hold uncertainty.
+# Setup keeps 15 ps for extraction, which took 5 ps in p10.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 15
