@@ -174,8 +174,8 @@ TOP_RESULTS = $(TOP)/results/asap7/tandil_bmod/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP) BMOD_PARTITION_VIEWS=$(PART)/abstract
 TOP_SDCS = flow/top/tandil_bmod_func.sdc flow/top/tandil_bmod_shift.sdc
 TOP_FLOORPLAN = flow/top/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/scan_controls.tcl \
-  flow/scripts/top_floorplan_post.tcl flow/scripts/port_registers.tcl \
-  flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl
+  flow/scripts/top_floorplan_post.tcl flow/scripts/port_registers.tcl flow/scripts/top_blockages.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl flow/scripts/top_outline.py
 TOP_PLACE = flow/top/place.mk flow/scripts/place_repair.tcl flow/scripts/place_connect.tcl
 
 .PHONY: synth-top floorplan-top place-top
@@ -228,6 +228,13 @@ $(TOP)/report.done: $(TOP)/report.key
 # TOP BACK END
 # Clock tree, routing, views and GDS of the top.
 -include flow/top/backend.mk
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own checks
+# (scripts/signoff_steps.sh). It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_steps.sh
 
 # CI
 # The steps themselves and their order are in scripts/ci_steps.sh.

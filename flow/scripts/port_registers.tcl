@@ -72,16 +72,17 @@ proc fence { block dbu name patterns box } {
 }
 
 # PORT REGISTER REGIONS
-set north [expr {$height - $margin - $side}]
+set north $::env(BMOD_NORTH_ROW_Y)
+set spine $::env(BMOD_SPINE_WIDTH)
 set sram_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
 fence $block $dbu stream {s_axis_*} \
-  [list $margin [expr {$north - $channel}] [expr {$margin + 20}] $north]
+  [list $margin [expr {$north - $spine}] [expr {$margin + 20}] $north]
 fence $block $dbu strobe {frame_strobe frame_start} \
-  [list [expr {$margin + $side}] [expr {$height - $margin - 25}] \
-     [expr {$margin + $side + $channel}] [expr {$height - $margin}]]
+  [list [expr {$margin + $side}] [expr {$height - 25}] \
+     [expr {$margin + $side + $channel}] $height]
 fence $block $dbu dac {dac_*} \
   [list [expr {$width / 2 - $margin - 25}] [expr {$height / 2 - 25}] \
      [expr {$width / 2 - $margin}] [expr {$height / 2 + $margin}]]
 fence $block $dbu fabric {ahb_*} \
-  [list [expr {$width - $strip}] [expr {$height - $margin - 45}] \
-     [expr {$width - $margin - $sram_width - 2 * $::env(MACRO_ROWS_HALO_X)}] [expr {$height - $margin}]]
+  [list [expr {$width - $strip}] [expr {$height - 45}] \
+     [expr {$width - $margin - $sram_width - 2 * $::env(MACRO_ROWS_HALO_X)}] $height]

@@ -92,6 +92,25 @@ proc choose_tap { taps target x y } {
   return $best
 }
 
+# A pin that the trunk can't reach early enough is fed from a buffer at the clock port. Hung on the
+# port's own net, the long wire to it broke the slew limit there (1,131 ps at SS on the clock-tree
+# database of t07).
+proc port_feeder { block port master } {
+  set net [$block findNet clk_port_feeder]
+  if { $net != "NULL" } {
+    return $net
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set feeder [odb::dbInst_create $block $master clk_port_feeder_buffer]
+  $feeder setLocation [$box xMin] [expr {[$box yMin] - 3000}]
+  $feeder setPlacementStatus PLACED
+  [$feeder findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block clk_port_feeder]
+  $net setSigType CLOCK
+  [$feeder findITerm Y] connect $net
+  return $net
+}
+
 # PARTITION CLOCK PINS
 # Each partition's pin gets a buffer of its own just outside the partition, in the spine, fed from
 # the trunk so that the pin leads the top's registers by the partition's insertion delay. The tap
@@ -121,6 +140,9 @@ foreach entry $::partition_clock_pins {
   set aim $target
   foreach attempt {1 2} {
     lassign [choose_tap $taps [expr {$aim - 15.0}] $x $y] tap tap_arrival
+    if { $tap == [$port getNet] } {
+      set tap [port_feeder $block $port $buffer_master]
+    }
     set input [$buffer findITerm A]
     if { [$input getNet] != "NULL" } {
       $input disconnect

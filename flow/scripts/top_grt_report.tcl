@@ -11,8 +11,8 @@ if { $grid == "NULL" } {
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-set north [expr {$height - $::env(BMOD_MARGIN) - $::env(BMOD_PARTITION_SIDE)}]
-set spine_bottom [expr {$north - $::env(BMOD_CHANNEL_WIDTH)}]
+set north $::env(BMOD_NORTH_ROW_Y)
+set spine_bottom [expr {$north - $::env(BMOD_SPINE_WIDTH)}]
 set areas [list \
   spine_west [list 0 $spine_bottom [expr {$width / 2 - 20}] $north] \
   spine_east [list [expr {$width / 2 + 20}] $spine_bottom $width $north] \

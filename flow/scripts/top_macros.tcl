@@ -24,19 +24,24 @@ set partitions [lsort -dictionary -index 0 $partitions]
 set plans [lsort -dictionary -index 0 $plans]
 
 # PARTITIONS
-# P0 to P2 fill the north row with their pins south on the spine, P3 sits in the
+# P0 to P2 stand on the north edge with their pins south on the spine, P3 sits in the
 # southwest with its pins north. P2 is mirrored so that its sample pins face the hub.
-# The core margin comes out of the channel under P3, so the spine keeps its full width.
-set north [expr {$height - $margin - $side}]
+set north $::env(BMOD_NORTH_ROW_Y)
+set spine $::env(BMOD_SPINE_WIDTH)
 set places [list \
   [list $margin $north R0] \
   [list [expr {$margin + $side + $channel}] $north R0] \
   [list [expr {$margin + 2 * ($side + $channel)}] $north MY] \
-  [list $margin [expr {$north - $channel - $side}] MX]]
+  [list $margin [expr {$north - $spine - $side}] MX]]
+# The north row reaches 0.24 um past the core, whose rows stop on the 0.27 um grid below the
+# die's north edge, so the partitions are placed in the database rather than by place_macro.
 foreach entry $partitions place $places {
   lassign $place x y orient
   set inst [lindex $entry 1]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
   $inst setPlacementStatus FIRM
 }
 

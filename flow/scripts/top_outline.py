@@ -2,9 +2,10 @@
 
 Usage: top_outline.py PARTITION_LEF CONFIG_MK
 
-The bounding box is W x H with W = 3P + 2c + e and H = 2P + 2c. Its southeast quarter is the DAC
-notch. Every length is a whole number of rows (0.27 um, five sites), and W an even number, so
-that the notch's corner lies on the row grid.
+The bounding box is W x H with W = 3P + 2c + e and H = 2P + 2s, where s is the spine's width. Its
+southeast quarter is the DAC notch. The north row of partitions stands on the north edge and P3 one
+spine width above the south edge, so that the spine is s wide both west and east of the inner corner.
+Widths are whole numbers of sites and W is even, so that the notch's corner lies on the site grid.
 """
 import math
 import pathlib
@@ -40,7 +41,7 @@ def main():
     if abs(width - height) > 1e-6 or abs(width / ROW - round(width / ROW)) > 1e-6:
         sys.exit(f"top_outline: partition {width} x {height} is not a square on the row grid")
     values = config_values(config)
-    for name in ("BMOD_CHANNEL", "BMOD_EAST_STRIP", "BMOD_CORE_MARGIN"):
+    for name in ("BMOD_CHANNEL", "BMOD_SPINE", "BMOD_EAST_STRIP", "BMOD_CORE_MARGIN"):
         if name not in values:
             sys.exit(f"top_outline: {config} sets no {name}")
 
@@ -50,21 +51,29 @@ def main():
     total = 3 * side + 2 * channel + strip
     total += total % 2
     strip = total - 3 * side - 2 * channel
-    tall = 2 * side + 2 * channel
+    spine = values["BMOD_SPINE"]
 
-    w, h = total * ROW, tall * ROW
+    w, h = total * ROW, 2 * width + 2 * spine
+    north = h - width
     print(f"# Top outline from {lef}: partition {width:.3f} um, channel {channel * ROW:.3f} um, "
-          f"east strip {strip * ROW:.3f} um")
+          f"spine {spine:.3f} um, east strip {strip * ROW:.3f} um")
     print(f"export BMOD_PARTITION_SIDE = {width:.3f}")
     print(f"export BMOD_CHANNEL_WIDTH = {channel * ROW:.3f}")
+    print(f"export BMOD_SPINE_WIDTH = {spine:.3f}")
     print(f"export BMOD_STRIP_WIDTH = {strip * ROW:.3f}")
+    print(f"export BMOD_NORTH_ROW_Y = {north:.3f}")
+
+    # The core reaches the north edge, where the partitions stand, so its rows are counted down from
+    # there and the south margin takes what is left over. Above the notch the core starts on the first
+    # row line at least one margin clear of the notch's top edge.
     m = rows(values["BMOD_CORE_MARGIN"]) * ROW
+    south = h - rows(h - m) * ROW
+    strip_bottom = south + math.ceil((h / 2 + m - south) / ROW - 1e-6) * ROW
     die = [(0, 0), (w / 2, 0), (w / 2, h / 2), (w, h / 2), (w, h), (0, h)]
-    core = [(m, m), (w / 2 - m, m), (w / 2 - m, h / 2 + m), (w - m, h / 2 + m), (w - m, h - m), (m, h - m)]
+    core = [(m, south), (w / 2 - m, south), (w / 2 - m, strip_bottom), (w - m, strip_bottom), (w - m, h), (m, h)]
     print(f"export BMOD_MARGIN = {m:.3f}")
     print("export DIE_AREA = " + " ".join(f"{x:.3f} {y:.3f}" for x, y in die))
     print("export CORE_AREA = " + " ".join(f"{x:.3f} {y:.3f}" for x, y in core))
-
 
 if __name__ == "__main__":
     main()

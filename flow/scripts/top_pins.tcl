@@ -42,7 +42,7 @@ proc place_row { names layer pitch x y dx dy } {
 # SYMBOL STREAM: WEST EDGE AT THE SPINE
 set stream [pins_matching $block {s_axis_*}]
 set pitch 0.144
-set spine_middle [expr {$height - $::env(BMOD_MARGIN) - $side - $channel / 2}]
+set spine_middle [expr {$::env(BMOD_NORTH_ROW_Y) - $::env(BMOD_SPINE_WIDTH) / 2}]
 set start [expr {$spine_middle - ([llength $stream] - 1) * $pitch / 2}]
 place_row $stream M4 $pitch 0.3 $start 0 1
 
@@ -65,8 +65,9 @@ set start [expr {$width - $strip + 0.5}]
 place_row $fabric M7 $pitch $start [expr {$height - 0.3}] 1 0
 
 # DAC SAMPLES: THE NOTCH'S INNER EDGES, FROM THE INNER CORNER
-# dac_i runs down the notch's west edge, dac_q along its north edge.
-set pitch 0.144
+# dac_i runs down the notch's west edge, dac_q along its north edge. Four tracks apart, so that
+# the wires into the corner don't crowd it.
+set pitch 0.576
 place_row [pins_matching $block {dac_i* dac_valid}] M4 $pitch [expr {$width / 2 - 0.3}] \
   [expr {$height / 2 - 1.0}] 0 -1
 place_row [pins_matching $block {dac_q*}] M5 $pitch [expr {$width / 2 + 1.0}] \

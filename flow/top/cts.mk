@@ -11,6 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/top_cts_repair.tcl
 export BMOD_SDC = flow/top/tandil_bmod_func.sdc
 
-# Hold is closed 6 ps beyond its requirement, as in the partition, since flat timing reads hold
-# a few ps worse at the partition boundary than the abstract does.
-export HOLD_SLACK_MARGIN = 6
+# Hold is closed 12 ps beyond its requirement, since flat timing reads hold a few ps worse at the
+# partition boundary than the abstract does and B0 adds 5 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 10

@@ -1,6 +1,7 @@
 # OUTLINE
 # The L outline follows the partition's abstract (flow/scripts/top_outline.py).
 export BMOD_CHANNEL = 12
+export BMOD_SPINE = 12
 export BMOD_EAST_STRIP = 30
 export BMOD_CORE_MARGIN = 1.08
 -include $(WORK_HOME)/outline.mk

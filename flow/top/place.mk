@@ -1,4 +1,9 @@
-export PLACE_DENSITY = 0.55
+# The hub is near 40% full. At 0.55 the placer packed its logic against the inner corner and
+# left the south of the hub empty (t07).
+export PLACE_DENSITY = 0.45
+
+# Slew is repaired to 70% of the 150 ps limit, as in the partition.
+export SLEW_MARGIN = 30
 
 # As in the partition, timing-driven placement stalls on rebuffering; setup is repaired after it.
 export GPL_TIMING_DRIVEN = 0
