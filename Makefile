@@ -229,6 +229,34 @@ $(TOP)/report.done: $(TOP)/report.key
 # Clock tree, routing, views and GDS of the top.
 -include flow/top/backend.mk
 
+.PHONY: check-scan-top check-scan-top-bad
+check-scan-top: $(TOP)/final.done $(PART)/final.done
+	$(PYTHON) scripts/check_scan.py --level top $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v $(TOP)/check_scan
+
+check-scan-top-bad: $(TOP)/final.done $(PART)/final.done
+	mkdir -p $(TOP)/bad
+	perl -0pe 's/(bmod_partition u_part3 \([^;]*?\.scan_en\()[^()]*\)/$${1}1\x27b0)/' $(TOP_RESULTS)/6_final.v \
+	  > $(TOP)/bad/6_final_scan_enable.v
+	$(PYTHON) scripts/check_scan.py --level top $(TOP)/bad/6_final_scan_enable.v $(PART_RESULTS)/6_final.v \
+	  $(TOP)/bad/check_scan
+
+# B0 CHECKS
+# The B0 delta is counted on each level's first clock-tree database, and the B0 SDCs must set B0's
+# hold uncertainty and max transition. Each check is shown to reject a bad input.
+.PHONY: check-b0-sdc check-b0-sdc-bad check-b0-delta check-b0-delta-bad
+check-b0-sdc: $(PART)/synth.done $(TOP)/synth.done
+	$(PYTHON) scripts/check_b0_sdc.py
+
+check-b0-sdc-bad: $(PART)/synth.done
+	$(PYTHON) scripts/check_b0_sdc.py --level partition --mode func --sdc flow/partition/bmod_partition_func.sdc
+
+check-b0-delta: $(PART)/cts.done $(TOP)/cts.done
+	$(OPENROAD) -python -exit -no_splash scripts/check_b0_delta.py --level partition --threads $(NUM_CORES)
+	$(OPENROAD) -python -exit -no_splash scripts/check_b0_delta.py --level top --threads $(NUM_CORES)
+
+check-b0-delta-bad: $(PART)/place.done
+	$(OPENROAD) -python -exit -no_splash scripts/check_b0_delta.py --level partition --odb $(PART_RESULTS)/3_place.odb
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own checks
 # (scripts/signoff_steps.sh). It takes hours and runs outside CI.

@@ -3,27 +3,13 @@ set -uo pipefail
 
 # Each step logs to build/ci/STEP.log. The function lane and the flow lane run side by side.
 CI=build/ci
+STEPS=$CI
 PART_RESULTS=build/partition/results/asap7/bmod_partition/base
 TOP_RESULTS=build/top/results/asap7/tandil_bmod/base
 rm -rf "$CI"
 mkdir -p "$CI"
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$CI/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$CI/results.txt"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), see $CI/$name.log" | tee -a "$CI/results.txt"
-    tail -20 "$CI/$name.log"
-  fi
-}
-
-# A check that must reject a bad input: the step passes only when the command fails.
-must_fail() {
-  ! "$@"
-}
+source scripts/steps.sh
 
 # FUNCTION LANE
 function_lane() {
@@ -47,7 +33,4 @@ function_pid=$!
 flow_lane
 wait $function_pid
 
-passed=$(grep -c "^PASS" "$CI/results.txt")
-failed=$(grep -c "^FAIL" "$CI/results.txt")
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci
