@@ -103,7 +103,7 @@ Every bench run named below exists and passes bit-exactly against the reference 
      - H = 2P + 12 puts the notch's top edge in the middle of the spine, which leaves 6 um east of the inner corner.
      - minor
      - H = 2P + 24, with P3 12 um above the south edge.
-     - ``scripts/check_targets.py --level top`` on the top's clock-tree database (run t06): channels at most 11.88 um, but the spine clears the notch by 10.80 um against 12 um, because P3 sits 10.8 um above the south edge. Open and listed.
+     - ``scripts/check_targets.py --level top``. In t06 the spine cleared the notch by 10.80 um, because the core margin came out of the channel under P3. Since t08 the north row stands on the north edge and P3 12 um above the south edge, so the spine is 12.00 um wide on both sides of the inner corner.
    * - B6
      - The hub is at least 7,300 um² against about 3,150 um² of top cells, so it can't reach the 55% of the first plan.
      - minor

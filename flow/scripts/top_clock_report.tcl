@@ -36,12 +36,20 @@ foreach region [[ord::get_db_block] getRegions] {
   if { [$region getName] ni {stream strobe dac} } {
     continue
   }
+  set group_pins {}
   foreach inst [$region getRegionInsts] {
     set pin [get_pins -quiet [$inst getName]/CLK]
     if { [llength $pin] } {
-      lappend port_pins $pin
+      lappend group_pins $pin
     }
   }
+  foreach min_max {min max} {
+    set arrivals [lsort -real [lmap pin $group_pins {clock_pin_arrival $pin $min_max}]]
+    puts [format "figure port_group %s %s mean %.1f min %.1f max %.1f registers %d" [$region getName] \
+      [dict get {min fast max slow} $min_max] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+  }
+  lappend port_pins {*}$group_pins
 }
 foreach min_max {min max} {
   set arrivals {}
