@@ -33,8 +33,8 @@ set places [list \
   [list [expr {$margin + $side + $channel}] $north R0] \
   [list [expr {$margin + 2 * ($side + $channel)}] $north MY] \
   [list $margin [expr {$north - $spine - $side}] MX]]
-# The north row reaches 0.24 um past the core, whose rows stop on the 0.27 um grid below the
-# die's north edge, so the partitions are placed in the database rather than by place_macro.
+# The north row reaches past the core, which stops one margin short of the north edge under the
+# pins there, so the partitions are placed in the database rather than by place_macro.
 foreach entry $partitions place $places {
   lassign $place x y orient
   set inst [lindex $entry 1]

@@ -63,14 +63,14 @@ def main():
     print(f"export BMOD_STRIP_WIDTH = {strip * ROW:.3f}")
     print(f"export BMOD_NORTH_ROW_Y = {north:.3f}")
 
-    # The core reaches the north edge, where the partitions stand, so its rows are counted down from
-    # there and the south margin takes what is left over. Above the notch the core starts on the first
-    # row line at least one margin clear of the notch's top edge.
+    # Rows lie on the 0.27 um grid from the die's origin. The core stops one margin short of the north
+    # edge, under the pins there, although the partitions reach that edge. Above the notch it starts on
+    # the first row line at least one margin clear of the notch's top edge.
     m = rows(values["BMOD_CORE_MARGIN"]) * ROW
-    south = h - rows(h - m) * ROW
-    strip_bottom = south + math.ceil((h / 2 + m - south) / ROW - 1e-6) * ROW
+    north_edge = rows(h - m) * ROW
+    strip_bottom = math.ceil((h / 2 + m) / ROW - 1e-6) * ROW
     die = [(0, 0), (w / 2, 0), (w / 2, h / 2), (w, h / 2), (w, h), (0, h)]
-    core = [(m, south), (w / 2 - m, south), (w / 2 - m, strip_bottom), (w - m, strip_bottom), (w - m, h), (m, h)]
+    core = [(m, m), (w / 2 - m, m), (w / 2 - m, strip_bottom), (w - m, strip_bottom), (w - m, north_edge), (m, north_edge)]
     print(f"export BMOD_MARGIN = {m:.3f}")
     print("export DIE_AREA = " + " ".join(f"{x:.3f} {y:.3f}" for x, y in die))
     print("export CORE_AREA = " + " ".join(f"{x:.3f} {y:.3f}" for x, y in core))
