@@ -240,6 +240,23 @@ check-scan-top-bad: $(TOP)/final.done $(PART)/final.done
 	$(PYTHON) scripts/check_scan.py --level top $(TOP)/bad/6_final_scan_enable.v $(PART_RESULTS)/6_final.v \
 	  $(TOP)/bad/check_scan
 
+# FLAT TIMING
+# Both levels' netlists and SPEFs in one session, a corner and a mode at a time.
+FLAT_RUNS = SS_func SS_shift FF_func FF_shift
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(TOP)/final.done $(PART)/final.done
+	status=0; for run in $(FLAT_RUNS); do \
+	  $(PYTHON) scripts/flat_timing.py --corner $${run%_*} --mode $${run#*_} --threads $(NUM_CORES) || status=1; \
+	done; exit $$status
+
+# The flat check must reject a copy of the functional SDC with a 500 ps core clock.
+flat-timing-bad: $(TOP)/final.done $(PART)/final.done
+	mkdir -p build/flat/bad
+	sed 's/^create_clock -name clk -period 941.2/create_clock -name clk -period 500/' flow/top/tandil_bmod_func.sdc \
+	  > build/flat/bad/tandil_bmod_func_500ps.sdc
+	$(PYTHON) scripts/flat_timing.py --corner SS --mode func --top-sdc build/flat/bad/tandil_bmod_func_500ps.sdc \
+	  --out build/flat/bad
+
 # B0 CHECKS
 # The B0 delta is counted on each level's first clock-tree database, and the B0 SDCs must set B0's
 # hold uncertainty and max transition. Each check is shown to reject a bad input.

@@ -16,16 +16,17 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in scan shift each
-# such gate gets a generated clock, as in the placement report.
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1. A generated clock on the gate's
+# output gets no latency ahead of the gate once the tree is propagated (a gated flop read 97 ps
+# instead of about 280 ps), so in scan shift each such gate's SE is held at 0 here instead. The gate
+# is then open through its enable, and its enable check is left out.
+suppress_message STA 1521
 foreach cell [get_cells -hierarchical *] {
   if { [string match ICG* [get_property $cell ref_name]] } {
     set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
     if { [sta::pin_sim_logic_value $enable] == "1" } {
-      set source [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-      set master [get_full_name [lindex [get_property $source clocks] 0]]
-      create_generated_clock -name gate_[get_property $cell name] -divide_by 1 -combinational \
-        -master_clock $master -source $source [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+      set_case_analysis 0 $enable
+      set_case_analysis 1 [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
     }
   }
 }

@@ -51,7 +51,8 @@ set sram [lindex $plans 0 1]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 set x [expr {$width - $margin - $sram_width}]
-set y [expr {floor(($height - $margin - $sram_height) / 0.048) * 0.048}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set y [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 foreach entry $plans {
   set inst [lindex $entry 1]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
