@@ -30,4 +30,6 @@ repair_timing_helper
 detailed_placement
 global_connect
 estimate_parasitics -placement
+source flow/scripts/top_partition_delay.tcl
+global_connect
 source flow/scripts/top_clock_report.tcl
