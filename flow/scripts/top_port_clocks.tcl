@@ -35,3 +35,78 @@ foreach group {stream strobe dac} {
   puts [format "Port registers %s: median %.1f ps at the slow corner, %d moved onto %s" $group $median $moved $common]
 }
 estimate_parasitics -placement
+
+# PORT GROUPS
+# The groups sit far apart, on branches of the tree that ended up to 90 ps apart at SS (t09), while
+# the budgets count from one mean. A group that is clocked early gets a leaf of its own behind delay
+# buffers, fed from the leaf of its first register, until it is within 10 ps of the latest group.
+proc group_pins { group } {
+  set pins {}
+  foreach inst [[[ord::get_db_block] findRegion $group] getRegionInsts] {
+    set clock [$inst findITerm CLK]
+    if { $clock != "NULL" } {
+      lappend pins $clock
+    }
+  }
+  return $pins
+}
+
+proc group_mean { group } {
+  sta::worst_slack_cmd min
+  set arrivals {}
+  foreach clock [group_pins $group] {
+    set pin [get_pins [[$clock getInst] getName]/CLK]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set block [ord::get_db_block]
+# The buffer that drives the registers is the tree's own BUFx12, the others are small.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set latest 0.0
+foreach group {stream strobe dac} {
+  set means($group) [group_mean $group]
+  set latest [expr {max($latest, $means($group))}]
+}
+foreach group {stream strobe dac} {
+  set count 0
+  set mean $means($group)
+  if { $latest - $mean > 10.0 } {
+    set pins [group_pins $group]
+    set leaf [[lindex $pins 0] getNet]
+    set net [odb::dbNet_create $block "port_clock_$group"]
+    $net setSigType CLOCK
+    foreach clock $pins {
+      $clock disconnect
+      $clock connect $net
+    }
+    # Each delay buffer goes in at the head of the chain, next to the group's first register.
+    set place [[[lindex $pins 0] getInst] getLocation]
+    set head $net
+    set head_pin ""
+    while { $latest - $mean > 10.0 && $count < 12 } {
+      set master [expr {$count == 0 ? $leaf_master : $delay_master}]
+      set delay [odb::dbInst_create $block $master "port_clock_${group}_delay_$count"]
+      $delay setLocation {*}$place
+      $delay setPlacementStatus PLACED
+      if { $head_pin != "" } {
+        set head [odb::dbNet_create $block "port_clock_${group}_link_$count"]
+        $head setSigType CLOCK
+        $head_pin disconnect
+        $head_pin connect $head
+      }
+      [$delay findITerm Y] connect $head
+      [$delay findITerm A] connect $leaf
+      set head_pin [$delay findITerm A]
+      incr count
+      estimate_parasitics -placement
+      set mean [group_mean $group]
+    }
+  }
+  puts [format "Port registers %s: mean %.1f ps at the slow corner after %d delay buffers, latest group %.1f ps" \
+    $group $mean $count $latest]
+}
+estimate_parasitics -placement
