@@ -1,15 +1,15 @@
 name,figure,value
 bmod_partition,bench_dac_msps,1062.5
 bmod_partition,bench_symbol_msps,33.2
-bmod_partition,cell_area_um2,4216.93
+bmod_partition,cell_area_um2,4407.5
 bmod_partition,core_area_um2,14113.4
 bmod_partition,die_area_um2,14631.3
 bmod_partition,excepted_endpoints,0
 bmod_partition,exceptions,4
-bmod_partition,hold_slack_ns,-0.016895
+bmod_partition,hold_slack_ns,0.007033
 bmod_partition,period_ns,0.9412
-bmod_partition,power_mw,40.6498
-bmod_partition,setup_slack_ns,-0.004622
-bmod_partition,synth_cells,26475
+bmod_partition,power_mw,40.6797
+bmod_partition,setup_slack_ns,0.00798
+bmod_partition,synth_cells,26329
 bmod_partition,timed_endpoints,17668
-bmod_partition,wire_length_um,172122
+bmod_partition,wire_length_um,170384
