@@ -17,3 +17,5 @@ p10,2026-12-20,partition,GDS and sign-off (fails slack and electrical),-4.6,-13.
 t06,2026-12-20,top,clock tree (global route did not converge),-33.2,-104.6,5.9,1689,n/a,5589.3,38808,0.805
 t07,2026-12-20,top,global route failed (122 overflow at the inner corner),-40.0,-174.3,2.3,122,n/a,5611.3,39172,0.805
 p11,2026-12-20,partition,GDS and sign-off (SIGNOFF PASS),8.0,0.0,7.0,0.000,0,4407.5,30882,0.536
+t08,2026-12-20,top,detailed route failed (DRT-0255 on two north pins; old partition views),13.9,0.0,11.9,0,n/a,5871.4,,
+t09,2026-12-20,top,detailed route failed (DRT-0255 on two north pins),9.9,0.0,12.0,0,n/a,5896.3,,

@@ -46,23 +46,32 @@ set spine_middle [expr {$::env(BMOD_NORTH_ROW_Y) - $::env(BMOD_SPINE_WIDTH) / 2}
 set start [expr {$spine_middle - ([llength $stream] - 1) * $pitch / 2}]
 place_row $stream M4 $pitch 0.3 $start 0 1
 
+# NORTH EDGE
+# The M7 pins on the north edge keep clear of the edges of the global router's cells, which are
+# 0.57 um wide from the die's origin: n pins to a cell stand at its n middles. Two pins that fell
+# within 0.03 um of a cell's edge could not be left by the detailed router (DRT-0255 in t08 and t09).
+set gcell 0.57
+proc gcell_middle { x per_cell } {
+  upvar gcell gcell
+  return [expr {(floor($x / $gcell) + 0.5 / $per_cell) * $gcell}]
+}
+
 # CONTROL AND TEST: NORTH EDGE OVER THE HUB
 # Centred on the channel between P0 and P1, the hub's west end, so that their pin registers
 # can sit in the channel under the pins.
 set control [pins_matching $block {clk rst_n frame_strobe frame_start scan_en test_mode scan_in* scan_out*}]
 set channel_middle [expr {$::env(BMOD_MARGIN) + $side + $channel / 2}]
-set pitch 0.576
-set start [expr {$channel_middle - ([llength $control] - 1) * $pitch / 2}]
-place_row $control M7 $pitch $start [expr {$height - 0.3}] 1 0
+set start [gcell_middle [expr {$channel_middle - ([llength $control] - 1) * $gcell / 2}] 1]
+place_row $control M7 $gcell $start [expr {$height - 0.3}] 1 0
 
 # AHB-LITE: NORTH EDGE OVER THE EAST STRIP
 set fabric [pins_matching $block {hclk ahb_*}]
-set pitch [expr {floor(($strip - 1.0) / [llength $fabric] / 0.064) * 0.064}]
-if { $pitch < 0.192 } {
+set per_cell [expr {int(ceil([llength $fabric] * $gcell / ($strip - 1.0)))}]
+if { $per_cell > 2 } {
   utl::error FLW 931 "[llength $fabric] AHB pins do not fit over the east strip"
 }
-set start [expr {$width - $strip + 0.5}]
-place_row $fabric M7 $pitch $start [expr {$height - 0.3}] 1 0
+set start [gcell_middle [expr {$width - $strip + 0.5}] $per_cell]
+place_row $fabric M7 [expr {$gcell / $per_cell}] $start [expr {$height - 0.3}] 1 0
 
 # DAC SAMPLES: THE NOTCH'S INNER EDGES, FROM THE INNER CORNER
 # dac_i runs down the notch's west edge, dac_q along its north edge. Four tracks apart, so that
