@@ -24,6 +24,9 @@ foreach clock {clk hclk} {
     }
     set arrivals [lsort -real $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if { $clock == "clk" } {
+      set register_means($min_max) $mean
+    }
     puts [format "figure latency_%s_%s mean %.1f min %.1f max %.1f registers %d" $clock \
       [dict get {min fast max slow} $min_max] $mean [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
   }
@@ -59,10 +62,11 @@ foreach min_max {min max} {
       lappend arrivals $arrival
     }
   }
+  # Measured from the mean arrival of all the top's flops, which the port budgets count from.
   set arrivals [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean $register_means($min_max)
   set spread [expr {max($mean - [lindex $arrivals 0], [lindex $arrivals end] - $mean)}]
-  puts [format "figure port_skew_%s %.1f (mean %.1f, %.1f to %.1f, %d registers)" \
+  puts [format "figure port_skew_%s %.1f (registers' mean %.1f, %.1f to %.1f, %d port registers)" \
     [dict get {min fast max slow} $min_max] $spread $mean [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
 }
 

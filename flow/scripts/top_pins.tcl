@@ -20,8 +20,25 @@ proc pins_matching { block patterns } {
   return [lsort -dictionary $found]
 }
 
-# Places pins from one centre along an edge, a fixed pitch apart. Pins are 0.6 um long,
-# so a centre sits 0.3 um inside the die.
+# The nearest track of a layer to a point along an edge.
+proc on_track { value layer along_x } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if { $grid == "NULL" } {
+    utl::error FLW 933 "no tracks on $layer"
+  }
+  if { $along_x } {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set track [expr {round(($value * $dbu - $origin) / double($step))}]
+  return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
+# Places pins from one centre along an edge, a fixed pitch apart, each on its layer's nearest
+# track. Pins are 0.6 um long, so a centre sits 0.3 um inside the die.
 proc place_row { names layer pitch x y dx dy } {
   set tech [ord::get_db_tech]
   set wire [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
@@ -29,6 +46,11 @@ proc place_row { names layer pitch x y dx dy } {
   foreach name $names {
     set px [expr {$x + $index * $pitch * $dx}]
     set py [expr {$y + $index * $pitch * $dy}]
+    if { $dx != 0 } {
+      set px [on_track $px $layer 1]
+    } else {
+      set py [on_track $py $layer 0]
+    }
     if { $dx != 0 } {
       set size [list $wire 0.6]
     } else {

@@ -1,46 +1,12 @@
 # PORT REGISTER CLOCKS
-# The tree builder balances the port registers with every other flop, and may leave one of them on a
-# late leaf: dac_valid came 50 ps after the other DAC registers (t08). A port register more than
-# 15 ps from its group's median is moved onto the leaf that clocks most of its group.
-sta::worst_slack_cmd min
-foreach group {stream strobe dac} {
-  set region [[ord::get_db_block] findRegion $group]
-  if { $region == "NULL" } {
-    utl::error FLW 980 "no port-register region $group"
-  }
-  set entries {}
-  set leaves {}
-  foreach inst [$region getRegionInsts] {
-    set clock [$inst findITerm CLK]
-    if { $clock == "NULL" } {
-      continue
-    }
-    set pin [get_pins [$inst getName]/CLK]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    lappend entries [list $clock [sta::time_sta_ui [$path arrival]]]
-    dict incr leaves [[$clock getNet] getName]
-  }
-  set arrivals [lsort -real [lmap entry $entries {lindex $entry 1}]]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set moved 0
-  foreach entry $entries {
-    lassign $entry clock arrival
-    if { abs($arrival - $median) > 15.0 && [[$clock getNet] getName] != $common } {
-      $clock disconnect
-      $clock connect [[ord::get_db_block] findNet $common]
-      incr moved
-    }
-  }
-  puts [format "Port registers %s: median %.1f ps at the slow corner, %d moved onto %s" $group $median $moved $common]
-}
-estimate_parasitics -placement
-
-# PORT GROUPS
-# The groups sit far apart, on branches of the tree that ended up to 90 ps apart at SS (t09), while
-# the budgets count from one mean. A group that is clocked early gets a leaf of its own behind delay
-# buffers, fed from the leaf of its first register, until it is within 10 ps of the latest group.
-proc group_pins { group } {
+# The port budgets count from the mean clock arrival of the top's registers, and sign-off holds the
+# port registers within 5% of the period of that mean. The tree builder left the groups far from it:
+# the stream registers at the west end of the spine came 68 ps after the mean at SS and the DAC
+# registers 22 ps before it (t09), and the stream inputs then took strings of hold buffers. Each group
+# therefore gets a leaf of its own, driven by a BUFx12 in its middle and fed from the tree where the
+# arrival suits, with delay buffers in front while it is more than 10 ps early. Arrivals are the fast
+# corner's, as for the partitions' clock pins.
+proc group_clock_pins { group } {
   set pins {}
   foreach inst [[[ord::get_db_block] findRegion $group] getRegionInsts] {
     set clock [$inst findITerm CLK]
@@ -51,62 +17,92 @@ proc group_pins { group } {
   return $pins
 }
 
-proc group_mean { group } {
+proc group_arrival { pins } {
+  estimate_parasitics -placement
   sta::worst_slack_cmd min
-  set arrivals {}
-  foreach clock [group_pins $group] {
-    set pin [get_pins [[$clock getInst] getName]/CLK]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  set total 0.0
+  foreach clock $pins {
+    set total [expr {$total + [clock_arrival [get_pins [[$clock getInst] getName]/CLK] min]}]
   }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$total / [llength $pins]}]
 }
 
 set block [ord::get_db_block]
-# The buffer that drives the registers is the tree's own BUFx12, the others are small.
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set latest 0.0
-foreach group {stream strobe dac} {
-  set means($group) [group_mean $group]
-  set latest [expr {max($latest, $means($group))}]
-}
-foreach group {stream strobe dac} {
-  set count 0
-  set mean $means($group)
-  if { $latest - $mean > 10.0 } {
-    set pins [group_pins $group]
-    set leaf [[lindex $pins 0] getNet]
-    set net [odb::dbNet_create $block "port_clock_$group"]
-    $net setSigType CLOCK
-    foreach clock $pins {
-      $clock disconnect
-      $clock connect $net
-    }
-    # Each delay buffer goes in at the head of the chain, next to the group's first register.
-    set place [[[lindex $pins 0] getInst] getLocation]
-    set head $net
-    set head_pin ""
-    while { $latest - $mean > 10.0 && $count < 12 } {
-      set master [expr {$count == 0 ? $leaf_master : $delay_master}]
-      set delay [odb::dbInst_create $block $master "port_clock_${group}_delay_$count"]
-      $delay setLocation {*}$place
-      $delay setPlacementStatus PLACED
-      if { $head_pin != "" } {
-        set head [odb::dbNet_create $block "port_clock_${group}_link_$count"]
-        $head setSigType CLOCK
-        $head_pin disconnect
-        $head_pin connect $head
-      }
-      [$delay findITerm Y] connect $head
-      [$delay findITerm A] connect $leaf
-      set head_pin [$delay findITerm A]
-      incr count
-      estimate_parasitics -placement
-      set mean [group_mean $group]
-    }
+
+sta::worst_slack_cmd min
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set arrival [clock_arrival $pin min]
+  if { $arrival != "" && [get_property $pin lib_pin_name] == "CLK" } {
+    set total [expr {$total + $arrival}]
+    incr count
   }
-  puts [format "Port registers %s: mean %.1f ps at the slow corner after %d delay buffers, latest group %.1f ps" \
-    $group $mean $count $latest]
 }
-estimate_parasitics -placement
+set register_mean [expr {$total / $count}]
+
+foreach group {stream strobe dac} {
+  set pins [group_clock_pins $group]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 980 "no registers in the port-register region $group"
+  }
+
+  # LEAF
+  set x 0
+  set y 0
+  foreach clock $pins {
+    lassign [[$clock getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set buffer [odb::dbInst_create $block $leaf_master "port_clock_${group}_buffer"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "port_clock_$group"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach clock $pins {
+    $clock disconnect
+    $clock connect $net
+  }
+
+  # TAP
+  set aim $register_mean
+  foreach attempt {1 2} {
+    lassign [choose_tap $taps [expr {$aim - 15.0}] $x $y] tap tap_arrival
+    if { $tap == [$port getNet] } {
+      set tap [port_feeder $block $port $buffer_master]
+    }
+    set input [$buffer findITerm A]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect $tap
+    set arrival [group_arrival $pins]
+    set aim [expr {$aim - ($arrival - $register_mean)}]
+  }
+
+  # DELAY
+  set delays 0
+  while { $register_mean - $arrival > 10.0 && $delays < 8 } {
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "port_clock_${group}_delay_$delays"]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set link [odb::dbNet_create $block "port_clock_${group}_delay_$delays"]
+    $link setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $link
+    $input connect $link
+    set arrival [group_arrival $pins]
+    incr delays
+  }
+  puts [format "Port registers %s: %d on a leaf from %s (tap at %.1f ps) and %d delay buffers, mean %.1f ps against the registers' %.1f ps (fast corner, estimated)" \
+    $group [llength $pins] [$tap getName] $tap_arrival $delays $arrival $register_mean]
+}
