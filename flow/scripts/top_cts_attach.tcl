@@ -52,25 +52,30 @@ puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, pa
 
 # TAPS ON THE FREE TRUNK
 # Every net that the clock port reaches through buffers alone, with the early arrival at its driver.
-set port [$block findBTerm clk]
-set taps [list [list [$port getNet] 0.0 [[lindex [$port getBPins] 0] getBBox]]]
-set nets [list [$port getNet]]
-while { [llength $nets] } {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set arrival [clock_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] min]
-    if { $output != "NULL" && $arrival != "" } {
-      lappend taps [list $output $arrival [$inst getBBox]]
-      lappend nets $output
+proc clock_taps { block port } {
+  set taps [list [list [$port getNet] 0.0 [[lindex [$port getBPins] 0] getBBox]]]
+  set nets [list [$port getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set arrival [clock_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] min]
+      if { $output != "NULL" && $arrival != "" } {
+        lappend taps [list $output $arrival [$inst getBBox]]
+        lappend nets $output
+      }
     }
   }
+  return $taps
 }
+
+set port [$block findBTerm clk]
+set taps [clock_taps $block $port]
 
 # The tap nearest the point among those up to 20 ps ahead of the target, else the latest ahead of it,
 # else the port.

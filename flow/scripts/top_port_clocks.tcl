@@ -3,8 +3,8 @@
 # port registers within 5% of the period of that mean. The tree builder left the groups far from it:
 # the stream registers at the west end of the spine came 68 ps after the mean at SS and the DAC
 # registers 22 ps before it (t09), and the stream inputs then took strings of hold buffers. Each group
-# therefore gets a leaf of its own, driven by a BUFx12 in its middle and fed from the tree where the
-# arrival suits, with delay buffers in front while it is more than 10 ps early. Arrivals are the fast
+# therefore gets a leaf of its own, driven by a BUFx12 in its middle and fed from the tree (never the
+# port itself) where the arrival suits, with delay buffers in front while it is more than 10 ps early. Arrivals are the fast
 # corner's, as for the partitions' clock pins.
 proc group_clock_pins { group } {
   set pins {}
@@ -31,7 +31,11 @@ set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
+# The taps are measured again, since the constraints read after the partitions were attached put
+# the tree about 48 ps later (266.0 ps against 314.0 ps at the registers, t11).
+estimate_parasitics -placement
 sta::worst_slack_cmd min
+set taps [clock_taps $block $port]
 set total 0.0
 set count 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -73,10 +77,7 @@ foreach group {stream strobe dac} {
   # TAP
   set aim $register_mean
   foreach attempt {1 2} {
-    lassign [choose_tap $taps [expr {$aim - 15.0}] $x $y] tap tap_arrival
-    if { $tap == [$port getNet] } {
-      set tap [port_feeder $block $port $buffer_master]
-    }
+    lassign [choose_tap [lrange $taps 1 end] [expr {$aim - 15.0}] $x $y] tap tap_arrival
     set input [$buffer findITerm A]
     if { [$input getNet] != "NULL" } {
       $input disconnect
