@@ -19,3 +19,5 @@ t07,2026-12-20,top,global route failed (122 overflow at the inner corner),-40.0,
 p11,2026-12-20,partition,GDS and sign-off (SIGNOFF PASS),8.0,0.0,7.0,0.000,0,4407.5,30882,0.536
 t08,2026-12-20,top,detailed route failed (DRT-0255 on two north pins; old partition views),13.9,0.0,11.9,0,n/a,5871.4,,
 t09,2026-12-20,top,detailed route failed (DRT-0255 on two north pins),9.9,0.0,12.0,0,n/a,5896.3,,
+t10,2026-12-20,top,detailed route failed (DRT-0255 on an off-track pin),-45.4,,7.4,0,n/a,5929.7,,
+t11,2026-12-20,top,stopped after the tree (port groups on stale taps),-277.1,,,,n/a,,,
