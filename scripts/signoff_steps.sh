@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# Each step logs to build/signoff/STEP.log. Both levels are built to GDS first, then each is signed off,
-# then the project's own checks run on what the sign-off runs wrote.
+# Each step logs to build/signoff/steps/STEP.log. Both levels are built to GDS first, then each is
+# signed off, and the project's own checks run on what the sign-off runs wrote.
 OUT=build/signoff
 STEPS=$OUT/steps
 THREADS=${THREADS:-8}
@@ -18,30 +18,38 @@ step partition_build make abstract-partition NUM_CORES="$THREADS"
 step top_build make final-top NUM_CORES="$THREADS"
 
 # SIGN-OFF
+# The top's run reads the partition's (its levels check), so the partition goes first. The
+# partition's own checks then go alongside the top's run.
 step partition_signoff signoff run signoff/bmod_partition.toml -j "$THREADS" --out "$OUT/partition"
+partition_lane() {
+  step partition_scan python3 scripts/check_scan.py "$PART_RESULTS/6_final.v" build/check_scan/partition
+  step partition_targets openroad -python -exit -no_splash scripts/check_targets.py --level partition
+  step partition_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level partition --threads 2
+  step b0_sdc python3 scripts/check_b0_sdc.py
+  step xprop python3 scripts/check_xprop.py
+}
+partition_lane &
+partition_pid=$!
 step top_signoff signoff run signoff/tandil_bmod.toml -j "$THREADS" --out "$OUT/top"
+wait $partition_pid
 
 # FLAT TIMING
-# Both netlists and every SPEF as the sign-off runs wrote them.
-for corner in SS FF; do
-  for mode in func shift; do
-    step "flat_${corner}_${mode}" python3 scripts/flat_timing.py --corner "$corner" --mode "$mode" \
-      --top-netlist "$OUT/top/layout/final.v" --top-spef "$OUT/top/parasitics/$corner.spef" \
-      --partition-netlist "$OUT/partition/layout/final.v" --partition-spef "$OUT/partition/parasitics/$corner.spef"
-  done
+# Both netlists and every SPEF as the sign-off runs wrote them, two sessions at a time.
+flat() {
+  step "flat_$1_$2" python3 scripts/flat_timing.py --corner "$1" --mode "$2" --threads 4 \
+    --top-netlist "$OUT/top/layout/final.v" --top-spef "$OUT/top/parasitics/$1.spef" \
+    --partition-netlist "$OUT/partition/layout/final.v" --partition-spef "$OUT/partition/parasitics/$1.spef"
+}
+for mode in func shift; do
+  flat SS "$mode" &
+  flat FF "$mode"
+  wait
 done
 
-# SCAN AND FOUR-STATE SIMULATION
-step partition_scan python3 scripts/check_scan.py "$PART_RESULTS/6_final.v" build/check_scan/partition
+# TOP CHECKS
 step top_scan python3 scripts/check_scan.py --level top "$TOP_RESULTS/6_final.v" "$PART_RESULTS/6_final.v" \
   build/check_scan/top
-step xprop python3 scripts/check_xprop.py
-
-# TARGETS
-step partition_targets openroad -python -exit -no_splash scripts/check_targets.py --level partition
 step top_targets openroad -python -exit -no_splash scripts/check_targets.py --level top
-step partition_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level partition
-step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top
-step b0_sdc python3 scripts/check_b0_sdc.py
+step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top --threads 4
 
 summary signoff

@@ -12,6 +12,7 @@ source flow/scripts/scan_controls.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/top_port_clocks.tcl
+source flow/scripts/top_sram_clocks.tcl
 
 # PARTITION INPUTS WHILE THE VIEWS ARE PLACED
 # A view from the placed partition carries its whole unbuffered clock net on the clock pin (1.5 pF

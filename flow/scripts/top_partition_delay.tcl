@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     set delay [odb::dbInst_create $block $delay_master "${name}_clock_delay_$count"]
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_clock_delay_$count"]
+    set net [odb::dbNet_create $block "${name}_clock_delay_net_$count"]
     $net setSigType CLOCK
     $input disconnect
     [$delay findITerm A] connect $tap

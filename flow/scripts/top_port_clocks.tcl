@@ -95,7 +95,7 @@ foreach group {stream strobe dac} {
     set delay [odb::dbInst_create $block $delay_master "port_clock_${group}_delay_$delays"]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    set link [odb::dbNet_create $block "port_clock_${group}_delay_$delays"]
+    set link [odb::dbNet_create $block "port_clock_${group}_delay_net_$delays"]
     $link setSigType CLOCK
     $input disconnect
     [$delay findITerm A] connect $source

@@ -14,4 +14,5 @@ export BMOD_SDC = flow/top/tandil_bmod_func.sdc
 # Hold is closed 12 ps beyond its requirement, since flat timing reads hold a few ps worse at the
 # partition boundary than the abstract does and B0 adds 5 ps of hold uncertainty.
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 10
+# Setup keeps 30 ps for routing and extraction, which took 29 ps in t12.
+export SETUP_SLACK_MARGIN = 30

@@ -1,0 +1,71 @@
+# PLAN SRAM CLOCKS
+# The SRAM clock attachment takes the first tap that brings an SRAM's clock ahead of its target, and
+# at the top that was 134 ps ahead of the earliest register driving the SRAM instead of 65 ps (t09).
+# After routing the plan SRAMs were clocked 213 ps before the top's registers at FF, and their read
+# data missed hold by up to 42 ps at SS (t12). Here each plan SRAM's clock is brought back to 65 ps
+# ahead of those registers, measured with the constraints read again.
+estimate_parasitics -placement
+sta::worst_slack_cmd min
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry sram_pin clock_net
+  set sram [$sram_pin getInst]
+  set sram_name [$sram getName]
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "clk" } {
+      lappend registers {*}[fanin_registers $iterm]
+    }
+  }
+  set earliest ""
+  foreach register [lsort -unique $registers] {
+    set arrival [early_arrival [get_pins -of_objects [get_cells [$register getName]] -filter "lib_pin_name == CLK"]]
+    if { $arrival != "" && ($earliest == "" || $arrival < $earliest) } {
+      set earliest $arrival
+    }
+  }
+  set target [expr {$earliest - $sram_offset}]
+  # The buffer beside the SRAM drives its clock pin, and the first buffer drives that one.
+  set last ""
+  foreach iterm [[$sram_pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set last [$iterm getInst]
+    }
+  }
+  set buffer_input ""
+  foreach iterm [[[$last findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set buffer_input [[$iterm getInst] findITerm A]
+    }
+  }
+  if { $buffer_input == "" } {
+    utl::error FLW 981 "no clock buffers in front of $sram_name"
+  }
+  set sram_sta_pin [get_pins -of_objects [get_cells $sram_name] -filter "lib_pin_name == clk"]
+
+  # The taps of the tree all lie far from the plan SRAMs and bring them after their target, so delay
+  # buffers go in front of the first buffer until the SRAM is within 15 ps ahead of its target.
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set measured [early_arrival $sram_sta_pin]
+  set delays 0
+  while { $target - $measured > 15.0 && $delays < 12 } {
+    set source [$buffer_input getNet]
+    set delay [odb::dbInst_create $block $delay_master "sram_clock_${index}_delay_$delays"]
+    $delay setLocation {*}[[$buffer_input getInst] getLocation]
+    $delay setPlacementStatus PLACED
+    set link [odb::dbNet_create $block "sram_clock_${index}_delay_net_$delays"]
+    $link setSigType CLOCK
+    $buffer_input disconnect
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $link
+    $buffer_input connect $link
+    estimate_parasitics -placement
+    sta::worst_slack_cmd min
+    set measured [early_arrival $sram_sta_pin]
+    incr delays
+  }
+  puts [format "Plan SRAM %s clock at %.1f ps after %d delay buffers, registers from %.1f ps, target %.1f ps (fast corner, estimated)" \
+    $sram_name $measured $delays $earliest $target]
+  incr index
+}
+estimate_parasitics -placement
