@@ -83,17 +83,17 @@ Every bench run named below exists and passes bit-exactly against the reference 
      - The SRAM clock offset sized at SS. 50 ps of buffers there is about 29 ps at FF, while the SRAM hold stays 50 ps, so every SRAM input misses hold at FF by up to 3 ps (A0) or 8 ps (B0).
      - serious
      - Offset sized at FF, about 65 ps there and about 110 ps at SS.
-     - Flow run routed timing at FF/SS (hold on SRAM inputs at both levels) and the hold-buffer area share.
+     - Routed SRAM-input hold in p11: +45.8 ps at FF and +130.6 ps at SS, with no hold buffer on an SRAM input and hold buffers at 3.5% of the cell area. At the top (t12) the plan SRAMs' inputs pass, but the SRAMs are clocked 213 ps ahead and their read data misses hold (open).
    * - B2
      - About 340 SRAM inputs per partition, hundreds of hold endpoints just above A0's target, and weak xp33 gates that pass 150 ps but not 110 ps. The B0 rework can exceed 3% of instances.
      - serious
      - The B0 delta is counted on the first clock-tree database, and A0's repair margins and barred cells are set so that it fits in half the allowance.
-     - Flow run B0 delta count.
+     - ``scripts/check_b0_delta.py`` on each level's first clock-tree database. With 15 ps hold and setup margins and a 30% slew margin the partition's delta fell from 2.41% (p10) to 0.76% (p11). The top's is 1.73% on t12 (hold margin 12 ps), over half the allowance, and open.
    * - B3
      - The locked limits allow a hold uncertainty of 5 ps and a max transition of 150 ps, and a configuration can't override an included value, so B0 could sign off on A0 rules.
      - serious
      - Clock uncertainty is a catch-all entry that the B0 configurations tighten. The B0 SDCs set 110 ps and 10 ps, and a project check confirms them, since max transition stays locked at 150 ps.
-     - Flow run routed timing at FF/SS under the B0 configurations, and the project check seen to fail on an SDC left at A0 values. Neither is written yet.
+     - ``scripts/check_b0_sdc.py`` passes on the four B0 SDCs and fails on the A0 ones. The B0 configurations and their routed timing come with the B0 ECO.
    * - B4
      - The cell limit of 52,000 is twice the 26,000 estimate, so the size check passes a partition far above plan.
      - minor

@@ -21,3 +21,4 @@ t08,2026-12-20,top,detailed route failed (DRT-0255 on two north pins; old partit
 t09,2026-12-20,top,detailed route failed (DRT-0255 on two north pins),9.9,0.0,12.0,0,n/a,5896.3,,
 t10,2026-12-20,top,detailed route failed (DRT-0255 on an off-track pin),-45.4,,7.4,0,n/a,5929.7,,
 t11,2026-12-20,top,stopped after the tree (port groups on stale taps),-277.1,,,,n/a,,,
+t12,2026-12-21,top,GDS and sign-off (open: slack -16.7/-42.0 ps; clock slew; IR),-16.7,-26.9,-42.0,0,pending,5903.1,42597,0.809

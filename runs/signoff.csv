@@ -13,3 +13,17 @@ bmod_partition,setup_slack_ns,0.00798
 bmod_partition,synth_cells,26329
 bmod_partition,timed_endpoints,17668
 bmod_partition,wire_length_um,170384
+tandil_bmod,bench_dac_msps,1062.5
+tandil_bmod,bench_symbol_msps,33.2
+tandil_bmod,cell_area_um2,5903.08
+tandil_bmod,core_area_um2,109287
+tandil_bmod,die_area_um2,110857
+tandil_bmod,excepted_endpoints,336
+tandil_bmod,exceptions,16
+tandil_bmod,hold_slack_ns,-0.04204
+tandil_bmod,max_delays_ns,0.9412
+tandil_bmod,period_ns,0.9412
+tandil_bmod,setup_slack_ns,-0.016691
+tandil_bmod,synth_cells,34626
+tandil_bmod,timed_endpoints,21939
+tandil_bmod,wire_length_um,342800

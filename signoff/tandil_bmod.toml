@@ -48,3 +48,32 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously at the pin and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge", "u_bridge_core.idle", "u_bridge_fabric.request"]
+reason = "the bridge's four-phase handshake: the request enters clk and the acknowledge and the core's idle flag enter hclk, each through a two-flop bmod_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.payload_addr", "u_bridge_fabric.payload_write", "u_bridge_fabric.payload_wdata"]
+to = ["u_bridge_core.cmd_addr", "u_bridge_core.cmd_write", "u_bridge_core.cmd_wdata"]
+reason = "the payload is loaded one hclk cycle before the request rises and held until the core half is idle, and the core half takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_rdata"]
+to = ["u_ahb_slave.hrdata"]
+reason = "the read data is held by the core half until the request falls, and the slave takes it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_lockup_*_*"]
+modes = ["func"]
+reason = "each partition gates its scan outputs with test_mode, so in functional operation they stay at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word accesses are legal, so the byte address within a word is not decoded, and NONSEQ and SEQ transfers are served alike, so only htrans[1] is read"
