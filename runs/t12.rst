@@ -36,9 +36,11 @@ Whole sign-off run (``signoff run signoff/tandil_bmod.toml --record``), on extra
      - the partitions' 16 scan inputs, rewired by the stitch, are not under [[inserted]]
    * - sdc
      - the scan inputs' functional budgets have no [[timing.port]] entry
+   * - drc
+     - 24,153 V6 spacing markers and 381 M6 width markers, all at the grid's via stacks from the M8 straps down to M5 (pdngen's default cut pitch, and M6 pads as tall as the 1.6 um straps)
    * - structure, crossings
-     - three unread AHB inputs and the bridge's crossings were not listed (entries added after the run)
-   * - lvs, placement, macros, grid, routing, antenna, corners, parasitics, power, gatesim, bench, coverage, mutants, size, design
+     - three unread AHB inputs and the bridge's crossings were not listed. With [[allow]] and [[crossing]] entries added after the run, ``signoff run --only structure,crossings`` passes both
+   * - lvs, levels, placement, macros, grid, routing, antenna, corners, parasitics, power, gatesim, bench, coverage, mutants, size, design
      - pass
 
 The plan SRAMs read 82 and 89 ps at FF against 295 ps at the top's registers. Their clocks are attached from the clock port through two BUFx12, the first tap that meets the 65 ps offset, and at the top that is 213 ps ahead. ``flow/scripts/top_sram_clocks.tcl`` now adds delay buffers until each is within 15 ps of its target (235.7 ps against 244.6 ps on t12's clock-tree database), and the tree keeps 30 ps of setup margin since routing and extraction took 29 ps. Neither has been through a full run.
@@ -50,7 +52,7 @@ The project's checks on t12:
 - ``scripts/flat_timing.py`` on the sign-off netlists and SPEFs of t12 and p11: fails. Setup -17.0 ps at SS (the sequencer loop), hold -42.0 ps at SS and -22.7 ps at FF on the plan SRAMs' read data, and -34.4 ps at FF in shift from u_part3's chain ends into the lockup latches, which the top's tree clocks after the partitions' flops. Each partition's port registers stand 32 to 70 ps ahead of the top registers that talk to them, since each clock pin was aimed by the view's latest register rather than by its port registers.
 - ``scripts/check_b0_delta.py --level top``: fails at 1.73% of the instances against 1.5%, 708 of the 738 being hold endpoints under 5 ps.
 
-Not done on t12: a sign-off run with the added [[crossing]] and [[allow]] entries, an ECO on the routed database for the hold and setup misses.
+Not done on t12: a whole sign-off run with the added [[crossing]] and [[allow]] entries (only those two checks were run again), and an ECO on the routed database for the hold and setup misses.
 
 The top after the clock tree (rows white, cells grey, flops green, macros blue, pins red):
 

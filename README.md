@@ -38,7 +38,7 @@ The partition is signed off on its own (p11). The top is routed to GDS on the de
 
 - setup -16.7 ps on the sequencer's `running` loop, which crosses the hub to the strobe logic and back, and hold -42 ps on the plan SRAMs' read data, because the SRAMs are clocked 213 ps ahead of the top's registers;
 - clock slew on the partitions' clock buffers and the port-register leaves, which no repair step sees;
-- IR drop at the partitions (4.96% VDD, 7.11% VSS against 2%), since the top reaches each partition's M5 pins only through via stacks under its M8 straps;
+- IR drop at the partitions (4.96% VDD, 7.11% VSS against 2%), since the top reaches each partition's M5 pins only through via stacks under its M8 straps, and DRC markers at those via stacks (V6 spacing and M6 width);
 - the lockup latches' D pins, unconstrained because the partition's views have no shift arc, and the partitions' scan inputs, which the equivalence checks see as rewired macro inputs.
 
 The fixes for the first two are in the flow for the next clock tree (plan SRAM clocks brought back to 65 ps ahead, 30 ps setup margin) but have not been through a full run. Every open item stands in `signoff/pending` with its figure and cause.
