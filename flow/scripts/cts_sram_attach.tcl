@@ -33,25 +33,30 @@ proc is_register { inst } {
 # TAPS ON THE FREE TRUNK
 # Every net that the clock port reaches through buffers alone, never through a clock gate,
 # with the early arrival at its driver.
-set port_net [[$block findBTerm clk] getNet]
-set taps [list [list $port_net 0.0 [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]]]
-set nets [list $port_net]
-while { [llength $nets] } {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set arrival [early_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
-    if { $output != "NULL" && $arrival != "" } {
-      lappend taps [list $output $arrival [$inst getBBox]]
-      lappend nets $output
+proc clock_taps { block port } {
+  set taps [list [list [$port getNet] 0.0 [[lindex [$port getBPins] 0] getBBox]]]
+  set nets [list [$port getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set arrival [early_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+      if { $output != "NULL" && $arrival != "" } {
+        lappend taps [list $output $arrival [$inst getBBox]]
+        lappend nets $output
+      }
     }
   }
+  return $taps
 }
+
+set port_net [[$block findBTerm clk] getNet]
+set taps [clock_taps $block [$block findBTerm clk]]
 puts "Free clock trunk: [llength $taps] taps"
 
 # The registers whose outputs reach a pin through logic alone.
@@ -83,18 +88,8 @@ proc fanin_registers { iterm } {
   return $found
 }
 
-# SRAM CLOCK BUFFERS
-# A 25 fF SRAM clock pin hung straight on a trunk net far away arrived 300 ps late, and a single
-# buffer beside the pin still 80 ps after the port. Each SRAM therefore gets two BUFx12, one beside
-# its clock pin and one halfway to the tap, fed from the latest tap that still brings the SRAM's
-# clock ahead of the target, or else from the tap that comes nearest.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry sram_pin clock_net
-  set sram [$sram_pin getInst]
-  set sram_name [$sram getName]
-
+# The earliest clock arrival among the registers that drive an SRAM's inputs.
+proc sram_earliest_register { sram } {
   set registers {}
   foreach iterm [$sram getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "clk" } {
@@ -109,8 +104,24 @@ foreach entry $::sram_clock_pins {
     }
   }
   if { $earliest == "" } {
-    utl::error FLW 950 "no register drives $sram_name"
+    utl::error FLW 950 "no register drives [$sram getName]"
   }
+  return $earliest
+}
+
+# SRAM CLOCK BUFFERS
+# A 25 fF SRAM clock pin hung straight on a trunk net far away arrived 300 ps late, and a single
+# buffer beside the pin still 80 ps after the port. Each SRAM therefore gets two BUFx12, one beside
+# its clock pin and one halfway to the tap, fed from the latest tap that still brings the SRAM's
+# clock ahead of the target, or else from the tap that comes nearest.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry sram_pin clock_net
+  set sram [$sram_pin getInst]
+  set sram_name [$sram getName]
+
+  set earliest [sram_earliest_register $sram]
   set target [expr {$earliest - $sram_offset}]
 
   # The last buffer sits 2 um out from the pin edge, and detailed placement legalizes both.

@@ -37,42 +37,38 @@ proc clock_arrival { pin min_max } {
 
 # MEAN ARRIVAL AT THE TOP'S REGISTERS
 # Early arrivals, which are the fast corner's, at the flops alone (the SRAMs are registers too).
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set arrival [clock_arrival $pin min]
-  if { $arrival != "" && [get_property $pin lib_pin_name] == "CLK" } {
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-}
-set mean [expr {$total / $count}]
-puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, partition insertion %.1f ps from %s, fast corner" \
-  $count $mean $insertion $view]
-
-# TAPS ON THE FREE TRUNK
-# Every net that the clock port reaches through buffers alone, with the early arrival at its driver.
-proc clock_taps { block port } {
-  set taps [list [list [$port getNet] 0.0 [[lindex [$port getBPins] 0] getBBox]]]
-  set nets [list [$port getNet]]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] != "A" } {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      set arrival [clock_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] min]
-      if { $output != "NULL" && $arrival != "" } {
-        lappend taps [list $output $arrival [$inst getBBox]]
-        lappend nets $output
-      }
+proc register_mean { } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $pin min]
+    if { $arrival != "" && [get_property $pin lib_pin_name] == "CLK" } {
+      set total [expr {$total + $arrival}]
+      incr count
     }
   }
-  return $taps
+  return [list [expr {$total / $count}] $count]
 }
+
+# A delay buffer goes in front of a clock input, beside its cell, and the timer is updated.
+proc insert_clock_delay { block master input name index } {
+  set source [$input getNet]
+  set delay [odb::dbInst_create $block $master "${name}_delay_$index"]
+  $delay setLocation {*}[[$input getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_delay_net_$index"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd min
+}
+
+lassign [register_mean] mean count
+puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, partition insertion %.1f ps from %s, fast corner" \
+  $count $mean $insertion $view]
 
 set port [$block findBTerm clk]
 set taps [clock_taps $block $port]

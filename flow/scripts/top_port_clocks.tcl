@@ -36,16 +36,7 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 estimate_parasitics -placement
 sta::worst_slack_cmd min
 set taps [clock_taps $block $port]
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  set arrival [clock_arrival $pin min]
-  if { $arrival != "" && [get_property $pin lib_pin_name] == "CLK" } {
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-}
-set register_mean [expr {$total / $count}]
+set register_mean [lindex [register_mean] 0]
 
 foreach group {stream strobe dac} {
   set pins [group_clock_pins $group]
@@ -90,17 +81,7 @@ foreach group {stream strobe dac} {
   # DELAY
   set delays 0
   while { $register_mean - $arrival > 10.0 && $delays < 8 } {
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master "port_clock_${group}_delay_$delays"]
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set link [odb::dbNet_create $block "port_clock_${group}_delay_net_$delays"]
-    $link setSigType CLOCK
-    $input disconnect
-    [$delay findITerm A] connect $source
-    [$delay findITerm Y] connect $link
-    $input connect $link
+    insert_clock_delay $block $delay_master [$buffer findITerm A] "port_clock_${group}" $delays
     set arrival [group_arrival $pins]
     incr delays
   }

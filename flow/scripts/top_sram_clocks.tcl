@@ -11,19 +11,7 @@ foreach entry $::sram_clock_pins {
   lassign $entry sram_pin clock_net
   set sram [$sram_pin getInst]
   set sram_name [$sram getName]
-  set registers {}
-  foreach iterm [$sram getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "clk" } {
-      lappend registers {*}[fanin_registers $iterm]
-    }
-  }
-  set earliest ""
-  foreach register [lsort -unique $registers] {
-    set arrival [early_arrival [get_pins -of_objects [get_cells [$register getName]] -filter "lib_pin_name == CLK"]]
-    if { $arrival != "" && ($earliest == "" || $arrival < $earliest) } {
-      set earliest $arrival
-    }
-  }
+  set earliest [sram_earliest_register $sram]
   set target [expr {$earliest - $sram_offset}]
   # The buffer beside the SRAM drives its clock pin, and the first buffer drives that one.
   set last ""
@@ -49,18 +37,7 @@ foreach entry $::sram_clock_pins {
   set measured [early_arrival $sram_sta_pin]
   set delays 0
   while { $target - $measured > 15.0 && $delays < 12 } {
-    set source [$buffer_input getNet]
-    set delay [odb::dbInst_create $block $delay_master "sram_clock_${index}_delay_$delays"]
-    $delay setLocation {*}[[$buffer_input getInst] getLocation]
-    $delay setPlacementStatus PLACED
-    set link [odb::dbNet_create $block "sram_clock_${index}_delay_net_$delays"]
-    $link setSigType CLOCK
-    $buffer_input disconnect
-    [$delay findITerm A] connect $source
-    [$delay findITerm Y] connect $link
-    $buffer_input connect $link
-    estimate_parasitics -placement
-    sta::worst_slack_cmd min
+    insert_clock_delay $block $delay_master $buffer_input "sram_clock_${index}" $delays
     set measured [early_arrival $sram_sta_pin]
     incr delays
   }
