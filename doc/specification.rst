@@ -889,3 +889,27 @@ The mutant check draws 30 mutants over all modules and 20 more in control logic,
      - a history word keeps its value through a core reset
      - The word is shifted out within 48 cycles, while ``dac_valid`` is still low and ``dac_i`` and ``dac_q`` carry no defined value.
 
+The partition's own sign-off run (p11) draws its mutants inside the partition, which the bench reaches through the top, and catches 26 of 30 (two more proved equivalent) and 16 of 20 (one more proved equivalent, one set aside). Its eight survivors have not all been read against this specification yet, so each stays open until it has a better test or a reading:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - state
+   * - ``bmod_mixer``, ``smp_valid`` (two mutants)
+     - ``smp_valid`` stuck at 0, or its pipeline stage inverted in reset
+     - The top leaves each partition's ``smp_valid`` unconnected, so no bench through the top can see it. Open: a check at the partition's pins is needed.
+   * - ``bmod_nco`` and ``bmod_symbol_fetch``, reset of a gate enable and of ``unpack_entry_valid``
+     - the reset term stuck inactive
+     - The two-state simulation starts every flop at 0, which hides a lost reset. Open.
+   * - ``bmod_queue``, bypass condition (two mutants)
+     - a term of the bypass condition stuck at 0 or inverted
+     - Not read yet.
+   * - ``bmod_context``, shadow entry bit 10 of carrier 0
+     - the bit stuck at 0
+     - Not read yet. The bench may never write a 1 to that bit of carrier 0's context.
+   * - ``bmod_clock_gate``, the active-context gate of carrier 3
+     - its clock inverted
+     - Not read yet.
+

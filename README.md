@@ -41,9 +41,9 @@ The partition is signed off on its own (p11). The top is routed to GDS on the de
 - IR drop at the partitions (4.96% VDD, 7.11% VSS against 2%), since the top reaches each partition's M5 pins only through via stacks under its M8 straps, and DRC markers at those via stacks (V6 spacing and M6 width);
 - the lockup latches' D pins, unconstrained because the partition's views have no shift arc, and the partitions' scan inputs, which the equivalence checks see as rewired macro inputs.
 
-The fixes for the first two are in the flow for the next clock tree (plan SRAM clocks brought back to 65 ps ahead, 30 ps setup margin) but have not been through a full run. Every open item stands in `signoff/pending` with its figure and cause.
+The fixes for the first item are in the flow for the next clock tree (plan SRAM clocks brought back to 65 ps ahead, 30 ps setup margin) but have not been through a full run. Every open item stands in `signoff/pending` with its figure and cause.
 
-The bench (11 runs) passes bit-exactly against the reference model, and the mutant and coverage checks pass. The surviving mutants, and why none can be caught by a check that follows the specification, are listed in the specification under Verification. The project's own checks are:
+The bench (11 runs) passes bit-exactly against the reference model, and the mutant and coverage checks pass at both levels. The top's surviving mutants, and why none can be caught by a check that follows the specification, are listed in the specification under Verification. The partition run's eight survivors are listed there too, and stay open until each has a better test or a reading; two of them sit on the partition's `smp_valid`, which the top leaves unconnected. The project's own checks are:
 
 | script | checks | state |
 |---|---|---|
