@@ -23,6 +23,7 @@ tandil_bmod,exceptions,16
 tandil_bmod,hold_slack_ns,-0.04204
 tandil_bmod,max_delays_ns,0.9412
 tandil_bmod,period_ns,0.9412
+tandil_bmod,power_mw,198.451
 tandil_bmod,setup_slack_ns,-0.016691
 tandil_bmod,synth_cells,34626
 tandil_bmod,timed_endpoints,21939

@@ -40,7 +40,7 @@ Whole sign-off run (``signoff run signoff/tandil_bmod.toml --record``), on extra
      - 24,153 V6 spacing markers and 381 M6 width markers, all at the grid's via stacks from the M8 straps down to M5 (pdngen's default cut pitch, and M6 pads as tall as the 1.6 um straps)
    * - structure, crossings
      - three unread AHB inputs and the bridge's crossings were not listed. With [[allow]] and [[crossing]] entries added after the run, ``signoff run --only structure,crossings`` passes both
-   * - lvs, levels, placement, macros, grid, routing, antenna, corners, parasitics, power, gatesim, bench, coverage, mutants, size, design
+   * - lvs, levels, placement, macros, grid, routing, antenna, corners, parasitics, power (198.45 mW at TT on the workload), gatesim, bench, coverage, mutants, size, design
      - pass
 
 The plan SRAMs read 82 and 89 ps at FF against 295 ps at the top's registers. Their clocks are attached from the clock port through two BUFx12, the first tap that meets the 65 ps offset, and at the top that is 213 ps ahead. ``flow/scripts/top_sram_clocks.tcl`` now adds delay buffers until each is within 15 ps of its target (235.7 ps against 244.6 ps on t12's clock-tree database), and the tree keeps 30 ps of setup margin since routing and extraction took 29 ps. Neither has been through a full run.
