@@ -30,3 +30,7 @@ top_layer = "M5"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
+
+[[goal]]
+figure = "die_area_um2"                # the square outline that 52% utilization gives: P = 120.96 um
+max = 14641                            # 121 um square

@@ -80,3 +80,7 @@ min = 33.2
 [[goal]]
 figure = "bench_dac_msps"              # DAC samples per microsecond over the sustained workload
 min = 1062.0
+
+[[goal]]
+figure = "die_area_um2"                # the L's bounding box: W = 3P + 2 x 12 um + 30 um, H = 2P + 24 um
+max = 111000                           # P = 120.96 um from the partition's 52% utilization
