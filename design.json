@@ -88,7 +88,8 @@
       "+test=strobes",
       "+test=tables",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

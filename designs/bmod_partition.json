@@ -66,6 +66,9 @@
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
+    "defines": [
+      "PARTITION_PINS"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=single",
@@ -77,7 +80,8 @@
       "+test=strobes",
       "+test=tables",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,8 @@ KIND_BEAT = 0x20
 KIND_STROBE = 0x30
 KIND_WINDOW = 0x40
 KIND_FIGURE = 0x50
+KIND_CARRIER = 0x60
+KIND_PIN = 0x70
 
 OP_WRITE = 1
 OP_READ = 2
@@ -116,6 +118,7 @@ class Case:
         self.plan_contexts = {}        # (bank, slot) -> 16 contexts
         self.table_deferred = set()
         self.timing_dependent = False
+        self.alone = None              # stimulus of the partition that the bench drives at its pins
         self.notes = []
 
     @property
@@ -296,6 +299,115 @@ class Case:
     def figure(self, start, end, carriers):
         self.figures.append({"segment": self.segment, "start": start, "end": end, "carriers": carriers,
                              "stretch": len(self.stretches) - 1})
+
+
+# PARTITION AT ITS PINS
+# Codes of the pin records (shared with the testbench). A record drives its pins in the cycle before the
+# one in which the partition's pin registers hold the value.
+PIN_RESET = 1
+PIN_RUN = 2
+PIN_SYNC = 3
+PIN_LOAD = 4
+PIN_CONTEXT = 5
+PIN_WORD = 6
+PIN_TABLE = 7
+
+PIN_PRESENT = 16              # a word written at the pins is present in rounds from this many cycles on
+CFG_SPACING = 24              # cycles between configuration writes, more than the acknowledge takes
+PHASE_SETTLE = 32             # samples are compared from this long after the phase is set
+
+
+class Alone:
+    """A partition that the testbench drives at its own pins, with its carrier samples from the model.
+
+    The top ties ctx_run to its own reset, so only here can rst_n fall with ctx_run high. Cycles count
+    from the start of the run, and grid is a cycle with ph = 0.
+    """
+
+    def __init__(self, grid, table_words=None):
+        self.grid = grid
+        self.pins = []
+        self.table = [list(model.QUARTER_WAVE) if table_words is None else [None] * 256]
+        self.used = set()
+        self.shadow = [OFF] * 4
+        self.carriers = [model.Carrier(j) for j in range(4)]
+        self.next_round = grid
+        self.rounds = {}
+        self.ranges = []
+        self.compare_from = grid + PHASE_SETTLE
+
+    def pin(self, cycle, code, address=0, data=0):
+        self.pins.append((cycle - 1, code, address, data))
+
+    def advance(self, cycle):
+        """Model every round that starts before cycle."""
+        while self.next_round < cycle:
+            frame = (self.next_round - self.grid) // model.FRAME_CYCLES
+            frame_start = self.grid + model.FRAME_CYCLES * frame
+            carrier = self.carriers[bitrev2((self.next_round - frame_start) // 4)]
+            self.rounds[self.next_round] = carrier.round(self.next_round, frame_start, frame & 1, self.table,
+                                                         self.used)
+            self.next_round += 4
+
+    def next_grid(self, cycle):
+        return cycle + (self.grid - cycle) % PERIOD_CYCLES
+
+    def reset(self, at, hold):
+        """rst_n low for hold cycles from at, with ctx_run left as it is."""
+        self.advance(at)
+        self.ranges.append((self.compare_from, at - 24))
+        self.pin(at, PIN_RESET, data=0)
+        self.pin(at + hold, PIN_RESET, data=1)
+        self.shadow = [OFF] * 4
+        self.carriers = [model.Carrier(j) for j in range(4)]
+        self.compare_from = self.next_grid(at + hold + 1) + PHASE_SETTLE
+
+    def write_table(self, at, word):
+        self.pin(at, PIN_TABLE, word, model.QUARTER_WAVE[word])
+        self.table[0][word] = model.QUARTER_WAVE[word]
+
+    def context(self, at, carrier, context):
+        entry = plan_entry(context.freq, context.phase, context.gain, context.mod)
+        self.pin(at, PIN_CONTEXT, carrier, entry & ((1 << 62) - 1))
+        self.shadow[carrier] = context
+
+    def word(self, at, carrier, value):
+        self.pin(at, PIN_WORD, carrier, value)
+        for symbol in model.unpack_word(value):
+            self.carriers[carrier].queue.append([at + PIN_PRESENT, symbol, at])
+
+    def load(self, after):
+        """ctx_load held when ph is 30, so the contexts load at the next ph = 0."""
+        load = self.next_grid(after + 3)
+        self.pin(load - 2, PIN_LOAD)
+        self.advance(load)
+        for carrier, context in zip(self.carriers, self.shadow):
+            carrier.pending = context
+            carrier.load_cycle = load
+        return load
+
+    def end(self, at):
+        """seq_sync once every 32 cycles until at, with ph = 0 on the grid."""
+        self.pin(self.grid, PIN_SYNC, data=at)
+        self.advance(at)
+        self.ranges.append((self.compare_from, at - 4))
+
+    def windows(self):
+        """Compared samples as (first round start, samples), split where a sample is not defined."""
+        for first, last in self.ranges:
+            window = None
+            for start in range(first + (self.grid - first) % 4, last + 1, 4):
+                sample = self.rounds[start]
+                if sample is None:
+                    if window:
+                        yield window
+                    window = None
+                elif window:
+                    window[1].append(sample)
+                else:
+                    window = (start, [sample])
+            if window:
+                yield window
 
 
 # MODEL RUNS
@@ -488,6 +600,17 @@ def emit(case):
                 for i, q in out[start:start + length]:
                     samples.append(((i & 0xFFFF) << 16) | (q & 0xFFFF))
             compared += length
+    if case.alone is not None:
+        for cycle, code, address, data in sorted(case.alone.pins, key=lambda pin: pin[0]):
+            record = (KIND_PIN << 120) | (field(code, 8) << 112) | (field(cycle, 24) << 84)
+            record |= (field(address, 16) << 64) | field(data, 64)
+            records.append(record)
+        for start, values in case.alone.windows():
+            record = (KIND_CARRIER << 120) | (field(start, 24) << 84) | (field(len(values), 24) << 60)
+            record |= field(len(samples), 28) << 32
+            records.append(record)
+            for i, q in values:
+                samples.append(((i & 0xFFFF) << 16) | (q & 0xFFFF))
     for figure in case.figures:
         record = (KIND_FIGURE << 120) | (field(figure["segment"], 4) << 108) | (field(figure["start"], 24) << 84)
         record |= (field(figure["end"], 24) << 60) | (field(figure["symbols"], 20) << 40)
@@ -1144,8 +1267,128 @@ def fabric_reset():
     return case
 
 
+def burst(case, carrier, need, lead=130, count=200):
+    """A gapless run of beats into an empty queue, the first one due lead cycles before its symbol."""
+    stream = case.streams[carrier]
+    first = need - lead
+    for word in range(count):
+        deadline = first + word + lead - model.PRESENT_MAX - 6
+        case.beat(carrier, stream.word(stream.sent + word), first + word, deadline)
+    stream.sent += count
+
+
+def partition_alone(seed, table_words=None):
+    """Carriers 0, 1 and 3 transmit and carrier 2 holds an unsent word, then rst_n falls with ctx_run
+    high. After it, carrier 2 transmits with an empty queue, so it must send only zero symbols."""
+    rng = random.Random(seed)
+    alone = Alone(grid=64, table_words=table_words)
+    base = rng.randrange(64)
+    alone.pin(20, PIN_RESET, data=1)
+    alone.pin(40, PIN_RUN, data=1)
+    time = 80
+    for word in table_words or ():
+        alone.write_table(time, word)
+        time += CFG_SPACING
+
+    def context():
+        return Context(mod=rng.randrange(1, 4), freq=rng.randrange(16) << 28, phase=lattice_phase(rng, base),
+                       gain=rng.randrange(1500, 3000))
+
+    for carrier in (0, 1, 3):
+        alone.context(time, carrier, context())
+        time += 2
+    for carrier in (0, 1, 3, 0, 1, 3, 0, 1, 3, 2):
+        alone.word(time, carrier, rng.getrandbits(64))
+        time += 2
+    load = alone.load(time + 32)
+    reset_at = load + GUARD + PERIOD_CYCLES * 20 + 9
+    alone.reset(reset_at, 6)
+
+    time = reset_at + 40
+    alone.context(time, 0, context())
+    alone.context(time + 2, 2, context())
+    time += 8
+    for _ in range(3):
+        alone.word(time, 0, rng.getrandbits(64))
+        time += 2
+    load = alone.load(time + 32)
+    alone.end(load + GUARD + PERIOD_CYCLES * 16)
+    return alone
+
+
+def restart():
+    """rst_n in mid-slot with a running plan and traffic, then the bank programmed again and checked as from
+    power-up. Each stretch also feeds a queue by a burst and uses frequency bits below the table address."""
+    case = Case("restart", 22)
+    rng = case.rng
+    seed = rng.getrandbits(32)
+    case.alone = partition_alone(seed, sorted(word for _, word in partition_alone(seed).used))
+    bases = [rng.randrange(64) for _ in range(4)]
+    drifting = (0, 4)              # local carrier 0, frequency bit 10 set
+    bypassed = 2                   # local carrier 2, fed by a burst into its empty queue
+    others = (3, 9, 12, 15)
+
+    def contexts(gains):
+        slot = [OFF] * 16
+        # Phase bits 5:0 all set leave phi 64 steps of bit 10 below the next table word, so the word
+        # changes 64 samples into the slot only if bit 10 is taken.
+        for carrier in drifting:
+            slot[carrier] = Context(mod=1 + carrier % 3, freq=(rng.randrange(16) << 28) | 0x400,
+                                    phase=lattice_phase(rng, bases[carrier >> 2]) | 0x3F, gain=rng.randrange(*gains))
+        for carrier in (bypassed,) + others:
+            slot[carrier] = Context(mod=rng.randrange(1, 4), freq=rng.randrange(16) << 28,
+                                    phase=lattice_phase(rng, bases[carrier >> 2]), gain=rng.randrange(*gains))
+        return slot
+
+    def stimulus(strobe0, strobe1, until):
+        case.strobe(strobe0, True)
+        case.strobe(strobe1, False)
+        case.consume(0, 0, strobe0, strobe1 + STROBE_TO_FRAME)
+        case.consume(0, 1, strobe1, until)
+        case.feed(0, preload=8, carriers=drifting + others)
+        need = case.streams[bypassed].need[0]
+        burst(case, bypassed, need)
+
+    case.table_words()
+    case.plan_slot(0, 0, contexts((2000, 3000)))
+    case.plan_slot(0, 1, contexts((1200, 2000)))
+    setup_end(case, 0x01)
+
+    # running plan and traffic, then rst_n
+    length = PERIOD_CYCLES * (SPAN + 40)
+    strobe0 = 400
+    strobe1 = strobe0 + length
+    reset_at = activation(strobe1) + PERIOD_CYCLES * 20 + 7
+    stimulus(strobe0, strobe1, reset_at - 200)
+    case.read(UNDERFLOW, at=reset_at - 700)
+    case.core_reset(reset_at, 40)
+
+    # the state of power-up, then the bank programmed again
+    case.read(FSTATUS, 1, mask=1, at=reset_at + 16)
+    case.poll(FSTATUS, 0, mask=1)
+    case.read(CTRL, 0, flags=FLAG_LONG)
+    case.read(STATUS)
+    case.read(UNDERFLOW, 0)
+    for carrier in (bypassed,) + drifting:
+        case.read(qlevel_address(carrier), 0)
+    for carrier in range(16):
+        case.restart_stream(carrier)
+    case.plan_slot(0, 0, contexts((2000, 3000)))
+    case.plan_slot(0, 1, contexts((1200, 2000)))
+    setup_end(case, 0x01)
+
+    strobe2 = 400
+    strobe3 = strobe2 + length
+    end = strobe3 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 30)
+    stimulus(strobe2, strobe3, end)
+    case.read(STATUS, at=activation(strobe3))
+    case.read(UNDERFLOW, at=end - 600)
+    case.end(end)
+    return case
+
+
 RUNS = (workload, single, changeover, swap, backpressure, startup, underflow, strobes, tables, core_reset,
-        fabric_reset)
+        fabric_reset, restart)
 
 
 def main():
@@ -1181,7 +1424,7 @@ def check_case(case):
             for carrier in bank.carriers:
                 if carrier.underflow.at(1 << 30):
                     raise ValueError(f"{case.name}: carrier {carrier.index} underflows in the model")
-    if case.name not in ("underflow", "strobes", "backpressure", "core_reset"):
+    if case.name not in ("underflow", "strobes", "backpressure", "core_reset", "restart"):
         for carrier in case.banks[0].carriers:
             need = case.streams[carrier.index].need
             if carrier.takes != need:

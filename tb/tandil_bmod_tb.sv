@@ -12,6 +12,8 @@ module tandil_bmod_tb;
   localparam logic [7:0] KIND_STROBE = 8'h30;
   localparam logic [7:0] KIND_WINDOW = 8'h40;
   localparam logic [7:0] KIND_FIGURE = 8'h50;
+  localparam logic [7:0] KIND_CARRIER = 8'h60;
+  localparam logic [7:0] KIND_PIN = 8'h70;
 
   localparam logic [7:0] OP_WRITE = 8'd1;
   localparam logic [7:0] OP_READ = 8'd2;
@@ -127,6 +129,8 @@ module tandil_bmod_tb;
   int strobes [$];
   int windows [$];
   int figures [$];
+  int carrier_windows [$];
+  int pins [$];
 
   int  segment = -1;                 // timing segment of the script, advanced by each SYNC
   int  base [16];
@@ -221,6 +225,8 @@ module tandil_bmod_tb;
         KIND_STROBE: strobes.push_back(i);
         KIND_WINDOW: windows.push_back(i);
         KIND_FIGURE: figures.push_back(i);
+        KIND_CARRIER: carrier_windows.push_back(i);
+        KIND_PIN:     pins.push_back(i);
         default: begin
           fail($sformatf("record %0d has unknown kind %h", i, records[i][127:120]));
           finish_run();
@@ -793,6 +799,176 @@ module tandil_bmod_tb;
     if (loaded) dac_step();
   end
 
+`ifdef PARTITION_PINS
+  // PARTITION AT ITS PINS
+  // A fifth partition, driven by the case file at its own pins. The top leaves smp_valid open and
+  // holds ctx_run low whenever it resets the partitions, so neither is seen through the top.
+  localparam logic [7:0] PIN_RESET = 8'd1;
+  localparam logic [7:0] PIN_RUN = 8'd2;
+  localparam logic [7:0] PIN_SYNC = 8'd3;
+  localparam logic [7:0] PIN_LOAD = 8'd4;
+  localparam logic [7:0] PIN_CONTEXT = 8'd5;
+  localparam logic [7:0] PIN_WORD = 8'd6;
+  localparam logic [7:0] PIN_TABLE = 8'd7;
+
+  logic        alone_rst_n = 1'b0;
+  logic        alone_sym_valid = 1'b0;
+  logic [1:0]  alone_sym_carrier = '0;
+  logic [63:0] alone_sym_data = '0;
+  logic [3:0]  alone_sym_afull;
+  logic        alone_ctx_valid = 1'b0;
+  logic [1:0]  alone_ctx_carrier = '0;
+  logic [61:0] alone_ctx_data = '0;
+  logic        alone_ctx_load = 1'b0;
+  logic        alone_ctx_run = 1'b0;
+  logic        alone_cfg_valid = 1'b0;
+  logic [8:0]  alone_cfg_addr = '0;
+  logic [31:0] alone_cfg_wdata = '0;
+  logic        alone_cfg_ack;
+  logic [31:0] alone_cfg_rdata;
+  logic [15:0] alone_smp_i;
+  logic [15:0] alone_smp_q;
+  logic        alone_smp_valid;
+  logic        alone_seq_sync = 1'b0;
+  logic [3:0]  alone_scan_out;
+
+  bmod_partition u_alone (
+    .clk         (clk),
+    .rst_n       (alone_rst_n),
+    .sym_valid   (alone_sym_valid),
+    .sym_carrier (alone_sym_carrier),
+    .sym_data    (alone_sym_data),
+    .sym_afull   (alone_sym_afull),
+    .ctx_valid   (alone_ctx_valid),
+    .ctx_carrier (alone_ctx_carrier),
+    .ctx_data    (alone_ctx_data),
+    .ctx_load    (alone_ctx_load),
+    .ctx_run     (alone_ctx_run),
+    .cfg_valid   (alone_cfg_valid),
+    .cfg_write   (1'b1),
+    .cfg_addr    (alone_cfg_addr),
+    .cfg_wdata   (alone_cfg_wdata),
+    .cfg_ack     (alone_cfg_ack),
+    .cfg_rdata   (alone_cfg_rdata),
+    .smp_i       (alone_smp_i),
+    .smp_q       (alone_smp_q),
+    .smp_valid   (alone_smp_valid),
+    .seq_sync    (alone_seq_sync),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (alone_scan_out)
+  );
+
+  // DRIVE
+  // Without pin records the partition leaves reset with the core and idles.
+  int  pin_next = 0;
+  bit  sync_on = 1'b0;
+  int  sync_first;
+  int  sync_last;
+  int  cfg_sent = 0;
+  int  cfg_acked = 0;
+
+  task automatic pin_step();
+    logic [127:0] r;
+    int at;
+    alone_sym_valid = 1'b0;
+    alone_ctx_valid = 1'b0;
+    alone_ctx_load = 1'b0;
+    alone_cfg_valid = 1'b0;
+    alone_seq_sync = sync_on && cycle >= sync_first && cycle <= sync_last && (cycle - sync_first) % 32 == 0;
+    if (pins.size() == 0 && cycle == RESET_CYCLES) alone_rst_n = 1'b1;
+    while (pin_next < pins.size()) begin
+      r = records[pins[pin_next]];
+      at = int'(r[107:84]);
+      if (at > cycle) break;
+      if (at < cycle) fail($sformatf("pin record %0d missed its cycle %0d", pin_next, at));
+      case (r[119:112])
+        PIN_RESET: alone_rst_n = r[0];
+        PIN_RUN: alone_ctx_run = r[0];
+        PIN_SYNC: begin
+          sync_on = 1'b1;
+          sync_first = cycle;
+          sync_last = int'(r[31:0]);
+          alone_seq_sync = 1'b1;
+        end
+        PIN_LOAD: alone_ctx_load = 1'b1;
+        PIN_CONTEXT: begin
+          alone_ctx_valid = 1'b1;
+          alone_ctx_carrier = r[65:64];
+          alone_ctx_data = r[61:0];
+        end
+        PIN_WORD: begin
+          alone_sym_valid = 1'b1;
+          alone_sym_carrier = r[65:64];
+          alone_sym_data = r[63:0];
+        end
+        PIN_TABLE: begin
+          alone_cfg_valid = 1'b1;
+          alone_cfg_addr = r[72:64];
+          alone_cfg_wdata = r[31:0];
+          cfg_sent++;
+        end
+        default: fail($sformatf("pin record %0d has unknown code %0d", pin_next, r[119:112]));
+      endcase
+      pin_next++;
+    end
+  endtask
+
+  // The acknowledge is judged only once the reset has reached the configuration port.
+  int  alone_released = 0;
+
+  always @(posedge clk) begin
+    alone_released <= alone_rst_n ? alone_released + 1 : 0;
+    if (alone_released >= 4 && alone_cfg_ack === 1'b1) cfg_acked++;
+  end
+
+  // CARRIER SAMPLES
+  // A sample is held for its 4-cycle round, with smp_valid high in the first cycle only.
+  int carrier_next = 0;
+  int carrier_compared = 0;
+  int carrier_mismatches = 0;
+
+  task automatic carrier_step();
+    logic [127:0] r;
+    int start;
+    int length;
+    int index;
+    logic [31:0] expected;
+    bit valid_expected;
+    while (carrier_next < carrier_windows.size()) begin
+      r = records[carrier_windows[carrier_next]];
+      start = int'(r[107:84]) + bmod_pkg::PART_LATENCY;
+      length = 4 * int'(r[83:60]);
+      if (cycle >= start + length) begin
+        carrier_next++;
+        continue;
+      end
+      if (cycle < start) return;
+      index = (cycle - start) / 4;
+      valid_expected = ((cycle - start) % 4) == 0;
+      expected = samples[int'(r[59:32]) + index];
+      carrier_compared++;
+      if (alone_smp_valid !== valid_expected || {alone_smp_i, alone_smp_q} !== expected) begin
+        carrier_mismatches++;
+        if (carrier_mismatches <= 20) begin
+          $display("MISMATCH cycle %0d at the partition pins (round at %0d): expected %0d %0d valid %b, seen %0d %0d valid %b",
+                   cycle, int'(r[107:84]) + 4 * index, $signed(expected[31:16]), $signed(expected[15:0]),
+                   valid_expected, $signed(alone_smp_i), $signed(alone_smp_q), alone_smp_valid);
+        end
+      end
+      return;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (loaded) begin
+      pin_step();
+      carrier_step();
+    end
+  end
+`endif
+
   // FIGURES
   int figure_cycles [4];
   int figure_valid [4];
@@ -831,6 +1007,17 @@ module tandil_bmod_tb;
     if (compared == 0) fail("no sample compared");
     if (mismatches > 0) fail($sformatf("%0d of %0d samples differ from the model", mismatches, compared));
     $display("%0d samples compared, %0d mismatches, run ends in cycle %0d", compared, mismatches, cycle);
+`ifdef PARTITION_PINS
+    if (carrier_next < carrier_windows.size()) fail("partition pin windows not reached by the end of the run");
+    if (carrier_windows.size() > 0 && carrier_compared == 0) fail("no cycle compared at the partition pins");
+    if (carrier_mismatches > 0) begin
+      fail($sformatf("%0d of %0d cycles at the partition pins differ from the model", carrier_mismatches,
+                     carrier_compared));
+    end
+    if (cfg_acked != cfg_sent) fail($sformatf("%0d configuration writes at the partition pins, %0d acknowledged",
+                                              cfg_sent, cfg_acked));
+    $display("%0d cycles compared at the partition pins, %0d mismatches", carrier_compared, carrier_mismatches);
+`endif
     for (int i = 0; i < figures.size() && i < 4; i++) begin
       r = records[figures[i]];
       if (figure_cycles[i] == 0) begin
