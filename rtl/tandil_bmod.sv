@@ -79,8 +79,30 @@ module tandil_bmod (
   end
 
   // SCAN
-  // Chains are stitched in the layout.
-  assign scan_out = 5'd0;
+  // Each core chain runs from its scan input through the partitions in the order P0, P3, P1, P2,
+  // which follows their scan pins along the spine, with a lockup latch after each. The layout
+  // stitches the top's own flops between the last latch and the scan output, and the whole hclk
+  // chain. The latches are open while clk is low, so that every crossing between the levels holds
+  // for half a cycle in shift.
+  logic [3:0] part0_scan_out;
+  logic [3:0] part1_scan_out;
+  logic [3:0] part2_scan_out;
+  logic [3:0] part3_scan_out;
+  logic [3:0] scan_lockup_part0;
+  logic [3:0] scan_lockup_part1;
+  logic [3:0] scan_lockup_part2;
+  logic [3:0] scan_lockup_part3;
+
+  always_latch begin
+    if (!clk) begin
+      scan_lockup_part0 <= part0_scan_out;
+      scan_lockup_part1 <= part1_scan_out;
+      scan_lockup_part2 <= part2_scan_out;
+      scan_lockup_part3 <= part3_scan_out;
+    end
+  end
+
+  assign scan_out = {1'b0, scan_lockup_part2 & {4{test_mode}}};
 
   // STREAM ROUTER
   logic        stream_enable;
@@ -345,8 +367,8 @@ module tandil_bmod (
     .seq_sync    (seq_sync),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (part0_scan_out)
   );
 
   bmod_partition u_part1 (
@@ -373,8 +395,8 @@ module tandil_bmod (
     .seq_sync    (seq_sync),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_lockup_part3),
+    .scan_out    (part1_scan_out)
   );
 
   bmod_partition u_part2 (
@@ -401,8 +423,8 @@ module tandil_bmod (
     .seq_sync    (seq_sync),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_lockup_part1),
+    .scan_out    (part2_scan_out)
   );
 
   bmod_partition u_part3 (
@@ -429,8 +451,8 @@ module tandil_bmod (
     .seq_sync    (seq_sync),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (4'd0),
-    .scan_out    ()
+    .scan_in     (scan_lockup_part0),
+    .scan_out    (part3_scan_out)
   );
 
   // HUB AND CHANNELIZER

@@ -64,11 +64,6 @@ proc sweep { flops } {
   return $order
 }
 
-proc pin_center { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc bterm_center { bterm } {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -94,44 +89,8 @@ proc port_buffer { block master bterm } {
   return [list $buffer $net]
 }
 
-# Drops a partition input's tie and connects the input to a net of the chain.
-proc connect_input { iterm net } {
-  set tie_net [$iterm getNet]
-  $iterm disconnect
-  if { $tie_net != "NULL" } {
-    set ties {}
-    foreach other [$tie_net getITerms] {
-      if { [string match TIE* [[[$other getInst] getMaster] getName]] } {
-        lappend ties [$other getInst]
-      }
-    }
-    if { [llength [$tie_net getITerms]] == [llength $ties] } {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
-  $iterm connect $net
-}
-
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-set clock_net [[$block findBTerm clk] getNet]
-
-# PARTITIONS IN CHAIN ORDER
-# West to east by their scan pins, north before south: P0 and P3 face each other across the spine
-# below the scan ports, then P1 and P2 along it.
-set partitions {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "bmod_partition" } {
-    lassign [pin_center [$inst findITerm "scan_in\[0\]"]] x y
-    lappend partitions [list $inst $x [expr {-$y}]]
-  }
-}
-set partitions [lsort -integer -index 1 [lsort -integer -index 2 $partitions]]
-puts "Partition order: [join [lmap entry $partitions {[lindex $entry 0] getName}] { }]"
 
 set test_mode_port [$block findBTerm test_mode]
 lassign [port_buffer $block $buffer_master $test_mode_port] buffer test_mode
@@ -196,43 +155,42 @@ proc check_tail { order } {
 }
 
 # CORE CHAINS
-# Chain i runs from scan_in[i] through chain i of each partition, then through the i-th of four
-# equal x bands of the top's own clk flops, to scan_out[i]. A lockup latch, open while clk is low,
-# follows every partition, so that each crossing between levels holds for half a cycle whatever
-# the skew between the partition's tree and the top's.
+# The RTL wires each chain through the four partitions and their lockup latches, and ends it at
+# scan_out[i] through a gate with test_mode. The i-th of four equal x bands of the top's own clk
+# flops goes in between the last latch and that gate.
+proc last_latch { block chain } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match {scan_lockup_part2*} $name] && [regexp {\[(\d+)\\?\]} $name -> index] &&
+         $index == $chain } {
+      return $inst
+    }
+  }
+  utl::error FLW 963 "no lockup latch scan_lockup_part2\[$chain\]"
+}
+
 set core_flops [lsort -integer -index 1 [dict get $domains clk]]
 set per_chain [expr {int(ceil([llength $core_flops] / double($chains)))}]
 for { set chain 0 } { $chain < $chains } { incr chain } {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  lassign [port_buffer $block $buffer_master $scan_in] buffer previous
-  [$buffer findITerm A] connect [$scan_in getNet]
-  [$buffer findITerm Y] connect $previous
-
-  set latches 0
-  foreach entry $partitions {
-    set partition [lindex $entry 0]
-    set input [$partition findITerm "scan_in\[$chain\]"]
-    connect_input $input $previous
-    set output [$partition findITerm "scan_out\[$chain\]"]
-    set tail [odb::dbNet_create $block "[$partition getName]_scan_out$chain"]
-    $output connect $tail
-
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
-    [$latch findITerm CLK] connect $clock_net
-    [$latch findITerm D] connect $tail
-    set previous [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
-    [$latch findITerm Q] connect $previous
-    place_near $latch [pin_center $output]
-    incr latches
+  set latch [last_latch $block $chain]
+  set tail [[$latch findITerm Q] getNet]
+  set sinks {}
+  foreach iterm [$tail getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
   }
 
   set band [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
   set order [sweep $band]
   check_tail $order
-  set previous [stitch_flops $block $order $previous "scan_chain$chain"]
-  close_chain $block $chain $previous $test_mode $gate_master $buffer_master
-  puts [format "Scan chain %d: 4 partitions, %d lockup latches, %d top flops from %s to %s" $chain $latches \
-    [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  set previous [stitch_flops $block $order $tail "scan_chain$chain"]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts [format "Scan chain %d: %d top flops after %s, from %s to %s" $chain [llength $order] [$latch getName] \
+    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 
 # FABRIC CHAIN
