@@ -2,24 +2,25 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # PARTITION INSERTION DELAY
-# The late clock tree path of the partition's fast view, that is the latency of its latest register.
-# The early path is the SRAMs', which are clocked ahead of their registers. The view's arcs count
-# from the clock pin plus the latency, so the pin leads the top's registers by it. A view from the
-# placed partition is timed from an ideal clock and gives no tree, so its pin is balanced with the
-# registers, and the boundary is then an estimate.
+# The partition's port registers, whose mean clock latency the views' session writes beside the fast
+# view, are lined up with the top's registers. Aimed by the view's latest register instead, the port
+# registers stood 32 to 70 ps ahead of the top's (t12, flat timing). The view's early clock tree
+# path is the SRAMs'. A view from the placed partition is timed from an ideal clock and gives no
+# tree, so its pin is balanced with the registers, and the boundary is then an estimate.
 set view [file join $::env(BMOD_PARTITION_VIEWS) bmod_partition_fast.lib]
 set text [read [open $view]]
-set insertion ""
 set early ""
 regexp {pin\("clk"\).*?timing_type : min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} \
   $text -> early
-regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} \
-  $text -> insertion
-if { $insertion == "" || $early == "" } {
+if { $early == "" } {
   utl::error FLW 965 "no clock tree path on clk in $view"
 }
-if { $early == 0.0 } {
-  set insertion 0.0
+set insertion 0.0
+if { $early != 0.0 } {
+  set ports [file join $::env(BMOD_PARTITION_VIEWS) bmod_partition_fast.ports]
+  if { ![file exists $ports] || ![regexp {port_register_latency ([\d.]+)} [read [open $ports]] -> insertion] } {
+    utl::error FLW 966 "no port register latency in $ports"
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -66,9 +67,86 @@ proc insert_clock_delay { block master input name index } {
   sta::worst_slack_cmd min
 }
 
+# CLOCK ROUTES
+# A clock input far from its tap is fed through a buffer beside the tap and repeaters at most 50 um
+# apart along the route, so that an attachment never hangs a long wire on the tree. Hung directly, such
+# wires gave 289.5 ps of slew at the partitions' clock buffers and at the leaves on the same nets (t12).
+set ::clock_routes [dict create]
+proc clock_route { block tap input name } {
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  if { [dict exists $::clock_routes $name] } {
+    lassign [dict get $::clock_routes $name] insts nets
+    foreach inst $insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    dict unset ::clock_routes $name
+  }
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+
+  set driver ""
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getBBox]
+    }
+  }
+  if { $driver == "" } {
+    set driver [[lindex [[lindex [$tap getBTerms] 0] getBPins] 0] getBBox]
+  }
+  set x0 [expr {([$driver xMin] + [$driver xMax]) / 2}]
+  set y0 [expr {([$driver yMin] + [$driver yMax]) / 2}]
+  set sink [$input getBBox]
+  set x1 [expr {([$sink xMin] + [$sink xMax]) / 2}]
+  set y1 [expr {([$sink yMin] + [$sink yMax]) / 2}]
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  if { $length < 30000 } {
+    $input connect $tap
+    return 0
+  }
+
+  # The first buffer stands at the tap, the others every 50 um back from the sink.
+  set positions [list 0]
+  for { set along [expr {$length - 45000}] } { $along > 25000 } { set along [expr {$along - 50000}] } {
+    set positions [linsert $positions 1 $along]
+  }
+  set insts {}
+  set nets {}
+  set previous $tap
+  set step 0
+  foreach along $positions {
+    if { $along <= abs($dx) } {
+      set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_route_$step"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_route_net_$step"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    lappend insts $buffer
+    lappend nets $net
+    set previous $net
+    incr step
+  }
+  $input connect $previous
+  dict set ::clock_routes $name [list $insts $nets]
+  return [llength $insts]
+}
+
 lassign [register_mean] mean count
-puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, partition insertion %.1f ps from %s, fast corner" \
-  $count $mean $insertion $view]
+puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, partition port registers at %.1f ps, fast corner" \
+  $count $mean $insertion]
 
 set port [$block findBTerm clk]
 set taps [clock_taps $block $port]
@@ -114,8 +192,7 @@ proc port_feeder { block port master } {
 
 # PARTITION CLOCK PINS
 # Each partition's pin gets a buffer of its own just outside the partition, in the spine, fed from
-# the trunk so that the pin leads the top's registers by the partition's insertion delay. The tap
-# is chosen again once with the measured error, since the wire to it is only known afterwards.
+# the trunk so that the pin leads the top's registers by the port registers' latency.
 set buffer_master [$db findMaster BUFx24_ASAP7_75t_L]
 set target [expr {$mean - $insertion}]
 foreach entry $::partition_clock_pins {
@@ -138,22 +215,60 @@ foreach entry $::partition_clock_pins {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  set aim $target
-  foreach attempt {1 2} {
+  # Up to four taps are tried, and the best is kept. A pin that comes early is mended by delay
+  # buffers after the repair, one that comes late is not, so early is preferred.
+  set aim [expr {$target - 10.0}]
+  set best ""
+  foreach attempt {1 2 3 4} {
     lassign [choose_tap $taps [expr {$aim - 15.0}] $x $y] tap tap_arrival
     if { $tap == [$port getNet] } {
       set tap [port_feeder $block $port $buffer_master]
     }
-    set input [$buffer findITerm A]
-    if { [$input getNet] != "NULL" } {
-      $input disconnect
-    }
-    $input connect $tap
+    clock_route $block $tap [$buffer findITerm A] "${name}_clock"
     estimate_parasitics -placement
     sta::worst_slack_cmd min
     set arrival [clock_arrival [get_pins $name/clk] min]
-    set aim [expr {$aim - ($arrival - $target)}]
+    set error [expr {$arrival - $target}]
+    set key [expr {$error > 0.0 ? 1000.0 + $error : -$error}]
+    if { $best == "" || $key < [lindex $best 0] } {
+      set best [list $key $tap $tap_arrival]
+    }
+    set aim [expr {$aim - $error}]
   }
-  puts [format "Partition %s clock on %s (tap at %.1f ps): pin at %.1f ps, target %.1f ps (fast corner, estimated)" \
-    $name [$tap getName] $tap_arrival $arrival $target]
+  lassign $best key tap tap_arrival
+  set repeaters [clock_route $block $tap [$buffer findITerm A] "${name}_clock"]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd min
+  set arrival [clock_arrival [get_pins $name/clk] min]
+  puts [format "Partition %s clock on %s (tap at %.1f ps, %d repeaters): pin at %.1f ps, target %.1f ps (fast corner, estimated)" \
+    $name [$tap getName] $tap_arrival $repeaters $arrival $target]
 }
+
+# LOCKUP LATCHES
+# Each partition's lockup latches take its clock pin's net through a buffer of their own, so that
+# they close long before the partition's chain ends launch. On the top's tree they closed after
+# them, and shift hold missed by 34.4 ps at FF (t12, flat timing).
+set latch_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach entry $::lockup_clock_pins {
+  lassign $entry partition pins
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set buffer [odb::dbInst_create $block $latch_master "${partition}_lockup_clock_buffer"]
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${partition}_lockup_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  set repeaters [clock_route $block [$block findNet "${partition}_clock"] [$buffer findITerm A] "${partition}_lockup_clock"]
+  puts [format "Lockup latches after %s: %d on its clock pin's net through %d repeaters" $partition [llength $pins] $repeaters]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd min

@@ -20,4 +20,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
   }
 }
-puts "Clock pins detached: [llength $::sram_clock_pins] SRAMs, [llength $::partition_clock_pins] partitions"
+
+# The lockup latches after each partition are hung on that partition's clock once it is attached.
+set latches [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^scan_lockup_(part\d)} [$inst getName] -> partition] } {
+    set pin [$inst findITerm CLK]
+    dict lappend latches "u_$partition" $pin
+    $pin disconnect
+  }
+}
+set ::lockup_clock_pins {}
+dict for {partition pins} $latches {
+  lappend ::lockup_clock_pins [list $partition $pins]
+}
+if { [llength $::lockup_clock_pins] != 4 } {
+  utl::error FLW 967 "lockup latches found after [llength $::lockup_clock_pins] partitions, not 4"
+}
+puts "Clock pins detached: [llength $::sram_clock_pins] SRAMs, [llength $::partition_clock_pins] partitions, [dict size $latches] groups of lockup latches"

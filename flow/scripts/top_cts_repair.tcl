@@ -1,3 +1,8 @@
+# LONG CLOCK WIRES OF THE TREE
+source flow/scripts/top_clock_wires.tcl
+repair_clock_wires [ord::get_db_block] 70000
+estimate_parasitics -placement
+
 # MACRO CLOCK PINS
 # The SRAMs as in the partition, then the partitions.
 source flow/scripts/cts_sram_attach.tcl
@@ -12,6 +17,8 @@ source flow/scripts/scan_controls.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/top_port_clocks.tcl
+# The SRAMs' attachments take the first tap that is early enough, however far.
+repair_clock_wires [ord::get_db_block] 70000
 source flow/scripts/top_sram_clocks.tcl
 
 # PARTITION INPUTS WHILE THE VIEWS ARE PLACED

@@ -3,7 +3,7 @@
 # port registers within 5% of the period of that mean. The tree builder left the groups far from it:
 # the stream registers at the west end of the spine came 68 ps after the mean at SS and the DAC
 # registers 22 ps before it (t09), and the stream inputs then took strings of hold buffers. Each group
-# therefore gets a leaf of its own, driven by a BUFx12 in its middle and fed from the tree (never the
+# therefore gets leaves of its own, driven from a BUFx12 in its middle and fed from the tree (never the
 # port itself) where the arrival suits, with delay buffers in front while it is more than 10 ps early. Arrivals are the fast
 # corner's, as for the partitions' clock pins.
 proc group_clock_pins { group } {
@@ -44,7 +44,9 @@ foreach group {stream strobe dac} {
     utl::error FLW 980 "no registers in the port-register region $group"
   }
 
-  # LEAF
+  # LEAVES
+  # At most 16 registers a leaf, in x order, and one buffer in the group's middle that drives the
+  # leaves. One BUFx12 across the 69 stream registers gave 246.3 ps of clock-pin slew at TT (t12).
   set x 0
   set y 0
   foreach clock $pins {
@@ -60,20 +62,42 @@ foreach group {stream strobe dac} {
   set net [odb::dbNet_create $block "port_clock_$group"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+
+  set sorted {}
   foreach clock $pins {
-    $clock disconnect
-    $clock connect $net
+    lassign [[$clock getInst] getLocation] px py
+    lappend sorted [list $clock $px $py]
+  }
+  set sorted [lsort -integer -index 1 $sorted]
+  set leaves [expr {int(ceil([llength $sorted] / 16.0))}]
+  set per_leaf [expr {int(ceil([llength $sorted] / double($leaves)))}]
+  for { set leaf 0 } { $leaf < $leaves } { incr leaf } {
+    set members [lrange $sorted [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+    set lx 0
+    set ly 0
+    foreach member $members {
+      incr lx [lindex $member 1]
+      incr ly [lindex $member 2]
+    }
+    set leaf_buffer [odb::dbInst_create $block $leaf_master "port_clock_${group}_leaf_$leaf"]
+    $leaf_buffer setLocation [expr {$lx / [llength $members]}] [expr {$ly / [llength $members]}]
+    $leaf_buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "port_clock_${group}_leaf_net_$leaf"]
+    $leaf_net setSigType CLOCK
+    [$leaf_buffer findITerm A] connect $net
+    [$leaf_buffer findITerm Y] connect $leaf_net
+    foreach member $members {
+      set clock [lindex $member 0]
+      $clock disconnect
+      $clock connect $leaf_net
+    }
   }
 
   # TAP
   set aim $register_mean
   foreach attempt {1 2} {
     lassign [choose_tap [lrange $taps 1 end] [expr {$aim - 15.0}] $x $y] tap tap_arrival
-    set input [$buffer findITerm A]
-    if { [$input getNet] != "NULL" } {
-      $input disconnect
-    }
-    $input connect $tap
+    set repeaters [clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"]
     set arrival [group_arrival $pins]
     set aim [expr {$aim - ($arrival - $register_mean)}]
   }
@@ -85,6 +109,6 @@ foreach group {stream strobe dac} {
     set arrival [group_arrival $pins]
     incr delays
   }
-  puts [format "Port registers %s: %d on a leaf from %s (tap at %.1f ps) and %d delay buffers, mean %.1f ps against the registers' %.1f ps (fast corner, estimated)" \
-    $group [llength $pins] [$tap getName] $tap_arrival $delays $arrival $register_mean]
+  puts [format "Port registers %s: %d on %d leaves from %s (tap at %.1f ps, %d repeaters) and %d delay buffers, mean %.1f ps against the registers' %.1f ps (fast corner, estimated)" \
+    $group [llength $pins] $leaves [$tap getName] $tap_arrival $repeaters $delays $arrival $register_mean]
 }

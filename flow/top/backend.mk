@@ -6,7 +6,7 @@ TOP_PLACE += flow/scripts/top_scan_stitch.tcl
 
 TOP_CTS = flow/top/cts.mk flow/scripts/top_cts_detach.tcl flow/scripts/cts_sram_attach.tcl flow/scripts/top_cts_attach.tcl \
   flow/scripts/top_cts_repair.tcl flow/scripts/top_port_clocks.tcl flow/scripts/top_partition_delay.tcl \
-  flow/scripts/top_sram_clocks.tcl \
+  flow/scripts/top_sram_clocks.tcl flow/scripts/top_clock_wires.tcl \
   flow/scripts/top_clock_report.tcl \
   flow/scripts/scan_controls.tcl
 TOP_ROUTE = flow/top/route.mk flow/scripts/top_grt_setup.tcl flow/scripts/top_grt_report.tcl
