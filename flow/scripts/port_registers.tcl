@@ -78,11 +78,20 @@ set sram_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / dou
 fence $block $dbu stream {s_axis_*} \
   [list $margin [expr {$north - $spine}] [expr {$margin + 20}] $north]
 fence $block $dbu strobe {frame_strobe frame_start} \
-  [list [expr {$margin + $side}] [expr {$height - 25}] \
-     [expr {$margin + $side + $channel}] $height]
+  [list [expr {$width - $strip}] [expr {$height - 10}] \
+     [expr {$width - $margin - $sram_width - 2 * $::env(MACRO_ROWS_HALO_X)}] $height]
 fence $block $dbu dac {dac_*} \
   [list [expr {$width / 2 - $margin - 25}] [expr {$height / 2 - 25}] \
      [expr {$width / 2 - $margin}] [expr {$height / 2 + $margin}]]
 fence $block $dbu fabric {ahb_*} \
   [list [expr {$width - $strip}] [expr {$height - 45}] \
-     [expr {$width - $margin - $sram_width - 2 * $::env(MACRO_ROWS_HALO_X)}] $height]
+     [expr {$width - $margin - $sram_width - 2 * $::env(MACRO_ROWS_HALO_X)}] [expr {$height - 10}]]
+
+# The strobe's pin register has a synchronous reset, so a gate stands between it and its pin.
+set strobe_region [$block findRegion strobe]
+foreach inst [$block getInsts] {
+  if { [string match {u_sequencer.strobe$*} [$inst getName]] && [$inst getRegion] == "NULL" } {
+    $strobe_region addInst $inst
+    puts "Region strobe: [$inst getName] added"
+  }
+}

@@ -81,16 +81,19 @@ proc gcell_middle { x per_cell } {
 # CONTROL AND TEST: NORTH EDGE OVER THE HUB
 # Centred on the channel between P0 and P1, the hub's west end, so that their pin registers
 # can sit in the channel under the pins.
-set control [pins_matching $block {clk rst_n frame_strobe frame_start scan_en test_mode scan_in* scan_out*}]
+set control [pins_matching $block {clk rst_n scan_en test_mode scan_in* scan_out*}]
 set channel_middle [expr {$::env(BMOD_MARGIN) + $side + $channel / 2}]
 set start [gcell_middle [expr {$channel_middle - ([llength $control] - 1) * $gcell / 2}] 1]
 place_row $control M7 $gcell $start [expr {$height - 0.3}] 1 0
 
-# AHB-LITE: NORTH EDGE OVER THE EAST STRIP
-set fabric [pins_matching $block {hclk ahb_*}]
+# STROBE AND AHB-LITE: NORTH EDGE OVER THE EAST STRIP
+# The strobe comes first, at the strip's west end above the sequencer. Over the channel between P0
+# and P1, its pin registers pulled the sequencer's decision logic away from its state, and the
+# one-cycle loop on u_sequencer.running crossed the die and missed setup by 16.7 ps (t12).
+set fabric [concat [pins_matching $block {frame_strobe frame_start}] [pins_matching $block {hclk ahb_*}]]
 set per_cell [expr {int(ceil([llength $fabric] * $gcell / ($strip - 1.0)))}]
 if { $per_cell > 2 } {
-  utl::error FLW 931 "[llength $fabric] AHB pins do not fit over the east strip"
+  utl::error FLW 931 "[llength $fabric] strobe and AHB pins do not fit over the east strip"
 }
 set start [gcell_middle [expr {$width - $strip + 0.5}] $per_cell]
 place_row $fabric M7 [expr {$gcell / $per_cell}] $start [expr {$height - 0.3}] 1 0
