@@ -430,7 +430,9 @@ The NCO's phase in use and its table address, and the IFFT's feedback lines, are
 Scan
 ----
 
-The design has full scan with separate chains per clock domain. ``clk`` has four chains, and each runs through the four partitions and the top's own ``clk`` flops (``scan_in[3:0]`` to ``scan_out[3:0]``). Each partition contributes four chains of equal length, stitched in its own layout, and the top concatenates them with a lockup latch at every level boundary, so that skew between the levels never breaks hold in shift. ``hclk`` has its own chain (``scan_in[4]`` to ``scan_out[4]``). Scan outputs are gated by ``test_mode``, so they are constant in ``func``.
+The design has full scan with separate chains per clock domain. ``clk`` has four chains, and each runs through the four partitions and the top's own ``clk`` flops (``scan_in[3:0]`` to ``scan_out[3:0]``). Each partition contributes four chains of equal length, stitched in its own layout. The top's RTL wires each chain through the partitions in the order P0, P3, P1, P2, which follows their scan pins along the spine, with a lockup latch (``scan_lockup_part*``, open while ``clk`` is low) after each partition, and the top's layout stitches its own flops between the last latch and ``scan_out``. Since the partitions' scan pins are wired in the RTL, synthesis and layout agree on every partition input. ``hclk`` has its own chain (``scan_in[4]`` to ``scan_out[4]``), stitched in the layout. Scan outputs are gated by ``test_mode``, so they are constant in ``func``.
+
+Each partition's latches are clocked from that partition's clock pin net, through a buffer of their own, so that they close before the partition's chain ends launch and open half a cycle before the next partition samples. The partition's timing views keep their scan arcs (they are written without case analysis on ``scan_en`` and ``test_mode``), so the top times the latches in both modes.
 
 The non-scan flops are the two stages of each ``bmod_reset_sync`` (they need the asynchronous reset) and the first stage of each ``bmod_sync``. They stay out of the chains, so no chain ends on a synchronizer's first stage. The chain lengths and the shift time at 100 MHz will be measured at scan insertion, and a scan shift simulation passes a pattern through every chain.
 
@@ -599,7 +601,40 @@ Every partition-to-hub path is then flop to flop over at most about 300 um.
 Power grid
 ----------
 
-The partition grid is M1/M2 followpins and M5 straps. Its supply pins are the M5 straps, and the SRAMs' M4 rails are reached from the M5 straps that cross them. The top grid is M1/M2 followpins and M5 straps in its own cell regions, with M8 and M9 straps over the whole die and M8-to-M5 via stacks onto the partitions' straps and its own. The top is fed from a bump array on M9 at a 50 um pitch per rail, which is given to sign-off as power sources.
+The partition grid is M1/M2 followpins and M5 straps (0.12 um wide, a VDD and VSS pair every 5.4 um). Its supply pins are the M5 straps, and the SRAMs' M4 rails are reached from the M5 straps that cross them.
+
+The top is fed from a bump array on M9 at a 50 um pitch per rail. The rows are 50 um apart, one of them on the north partitions' centre line (y = 205.44 um), so they lie at y = 55.44 to 255.44 um. Along a row VDD and VSS alternate every 25 um from x = 21 um, and they swap from one row to the next. A bump is a 16 um pad, and a pad that does not fit on the die is left out, which leaves 32 pads per rail. Sign-off takes the bumps as power sources, a feed point every 2 um along each M9 strap of the pad's net under the pad (16 to 24 points per pad).
+
+The top grid has these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - straps
+   * - M1, M2
+     - own cell rows
+     - followpins
+   * - M5
+     - own cell rows
+     - 0.12 um, a VDD and VSS pair every 5.4 um
+   * - M6
+     - over the partitions
+     - 0.544 um rows under the M8 straps of the same net, plus a VSS row 0.712 um either side of the centre line
+   * - M7
+     - over the partitions
+     - 0.544 um, one beside every partition supply pin
+   * - M8
+     - whole die
+     - 1.5 um, 5.54 um pitch per rail, VDD on both partition rows' centre lines (y = 72.48 and 205.44 um)
+   * - M9
+     - whole die
+     - 2.0 um, 6.0 um pitch per rail, the top's supply pins
+
+The 5.54 um M8 pitch is 1/24 of the 132.96 um between the two centre lines. Sign-off draws each partition's current at one node, tied to the midpoint of every M5 supply pin, and the midpoints lie on the partition's centre line. So the via stacks land on the pins at their midpoints: VDD on the centre line itself and VSS on the two rows beside it, since the two nets cannot share an M6 row. The other stacks sit every 5.54 um per rail along each pin and feed the partition's own cells. All rows are symmetric about the centre line, so every orientation (R0, R0, MY, MX) lands on the same points of the partition's pins. These points, 462 on VDD and 528 on VSS, are the partition's power sources in sign-off. Each pin has its own M7 strap on the side away from the other net's pin, which is the only part of the grid that changes with the orientation.
+
+The M6 landing pads are 0.544 um tall over the partitions and 0.60 um in the top's own stacks, under the 0.64 um maximum of M6. V6 and V7 cuts are placed at a 0.078 um pitch and V8 cuts at 0.114 um, which keeps the cuts at least 45 nm and 57 nm apart. Over a partition the grid takes 24% of the M6 tracks and 24% of the M7 tracks, which leaves three quarters of both layers to the top's buses.
 
 The static drop is limited to 3% per rail at the typical corner (0.7 V), which is 21 mV. The partition's drop and the top's drop add at the partition's pins, so the budget is shared out between the levels. The top carries the current of the whole die from the bumps through M9, M8 and the via stacks, while a partition carries only its own over short M5 straps, so the split is:
 
@@ -615,6 +650,54 @@ The static drop is limited to 3% per rail at the typical corner (0.7 V), which i
    * - top, from the bumps to the partitions' M5 pins and its own cells
      - 2.0%
      - 14 mV
+
+The top's 14 mV is divided along the path from a bump to a partition as shown below. The t12 figures come from that sign-off run's segment currents and the resistances of the same network, summed along the path that carries the most current, and the sums give the solver's totals. That grid had 1.6 um M8 and M9 straps at 21.6 um and stacks every 21.6 um along each pin, and sign-off fed every M9 strap along its whole length. The figures for the grid above come from our own OpenROAD ``analyze_power_grid`` run on t12's routed database with this grid built in and the bump feed points, at t12's instance powers. They are not from sign-off. Each rail's worst partition is shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - t12 VDD (P2)
+     - t12 VSS (P1)
+     - new VDD (P3)
+     - new VSS (P3)
+   * - bump, M9 and V8
+     - 5.0 mV
+     - 0.1 mV
+     - 0.1 mV
+     - 4.9 mV
+     - 3.5 mV
+   * - M8
+     - 2.5 mV
+     - 3.8 mV
+     - 1.7 mV
+     - 0.8 mV
+     - 1.4 mV
+   * - via stack, M8 to the M5 pin
+     - 3.5 mV
+     - 1.4 mV
+     - 1.2 mV
+     - 2.0 mV
+     - 2.1 mV
+   * - M5 pin, from the stack to its midpoint
+     - 3.0 mV
+     - 29.5 mV
+     - 46.8 mV
+     - 0.0 mV
+     - 2.7 mV
+   * - total at the partition
+     - 14.0 mV
+     - 34.7 mV (4.96%)
+     - 49.8 mV (7.11%)
+     - 7.6 mV (1.09%)
+     - 9.7 mV (1.38%)
+
+In t12 nearly all of the drop was the pins' own M5 between the nearest stack, up to 7.4 um away, and the midpoint. With stacks at the midpoints the north partitions are at 4.5 to 4.7 mV on VDD and 7.2 to 7.9 mV on VSS. P3 is the worst, because its centre line lies 17 um from the nearest bump row. The split differs from one partition to another. P2's VDD path, for example, puts 4.1 mV into the stacks under a bump and 0.4 mV into the mesh. The VSS stacks stand 0.712 um off the midpoint, which costs VSS up to 3.0 mV of M5.
+
+The top's own cells take the same mesh share, and the last two shares (6.5 mV) go to their eight-cut stacks, M5 straps and M1/M2 rails. Its standard cells see at most 5.3 mV on either rail in the new grid (7.8 mV VDD and 6.3 mV VSS in t12), of which about 4 mV is mesh and 1.2 mV is straps, vias and rails. The plan SRAMs in the east strip see 8.1 mV on VDD and 7.6 mV on VSS (17.8 and 8.3 mV in t12), of which about 3.7 mV lies in the M5 straps over them, V4 and their own M4 rails. The worst points of the die are then 8.1 mV (1.16%) on VDD at a plan SRAM and 9.7 mV (1.38%) on VSS at P3.
+
+The partition's 7 mV are divided into 3 mV along the M5 pins between stacks, 3 mV in the SRAMs' M4 rails and the cells' rails, and 1 mV of margin. A sign-off run of the partition's ir check on p11's database, fed at the 990 stack points, gives 3.07 mV on VDD (0.44%) and 3.03 mV on VSS (0.43%), against 2.77 mV (0.40%) when p11 was fed along its whole pins. Our own run, which ties each feed point to its nearest grid node, gives 4.45 mV and 5.00 mV, with the worst at the table SRAM. Only one M5 pair crosses that SRAM, so its 7.2 mA (5.0 mW in p11's power figures) runs along one pin per rail, which gives 2.1 mV of M5, 1.4 mV of V4 and 0.9 mV of its M4 rails on VDD.
 
 SRAM power is taken as 3 mW per 256x64 and 2 mW per 256x32. At 0.7 V:
 
@@ -640,7 +723,7 @@ SRAM power is taken as 3 mW per 256x64 and 2 mW per 256x32. At 0.7 V:
      - 62 mW
      - 88.6 mA
 
-The L outline (79,560 um²) holds about 32 bump sites per rail at one per 2,500 um², so the SRAMs alone draw about 2.8 mA per bump. The logic current will be taken from the sustained workload's power at the typical corner and added to these figures.
+With 32 bumps per rail the SRAMs alone draw about 2.8 mA per bump. At t12's power of 198.45 mW the whole die draws 283 mA, 8.9 mA per bump on average, and each partition 58 mA (40.68 mW).
 
 Sizes, margins and timing budgets
 ---------------------------------
@@ -859,13 +942,17 @@ A Python reference model implements the arithmetic and the carrier sequence abov
      - ``rst_n`` alone in mid-traffic, then an access in the first cycle after
    * - fabric reset
      - ``ahb_hresetn`` alone during a slow core-side access, then a write and a read in the first cycle after
+   * - restart
+     - ``rst_n`` in mid-slot with a running plan and traffic, then the bank programmed again and compared with the model as from power-up. In both parts carriers 0 and 4 have frequency bit 10 and phase bits 5:0 set, so their table word steps 64 samples into the slot, and carrier 2 gets its first word in a burst of 200 beats into its empty queue, due 130 cycles after the burst starts. In the partition's bench it also drives a fifth partition at its pins.
+
+The partition's bench is compiled with ``PARTITION_PINS``, which adds a fifth ``bmod_partition`` (``u_alone``) that the testbench drives at its own pins from the restart run's case file. The top leaves every partition's ``smp_valid`` open, and it drops ``ctx_run`` with the partitions' reset, so neither can be seen through the top. The fifth partition transmits on carriers 0, 1 and 3 while carrier 2 holds a word it never sends. It then takes ``rst_n`` for 6 cycles with ``ctx_run`` high, and transmits again with carrier 2 on an empty queue, which must give only zero samples. In every cycle of 533 rounds, ``smp_i`` and ``smp_q`` are compared with the model's sample for the four cycles from ``PART_LATENCY`` after the round starts, and ``smp_valid`` must be high in the first of these cycles only. In the other runs the fifth partition leaves reset with the core and idles.
 
 At the 0.9412 ns period of the limits the two figures must reach 1 / (32 x 0.9412 ns) = 33.20 Msym/s and 1 / 0.9412 ns = 1062.5 MS/s. The bench runs on the RTL and, once they exist, on the synthesized and final netlists. A four-state simulation is to show that no control output is unknown after reset, and a scan shift simulation is to cover every chain once the chains are stitched. The asynchronous assertion of ``ahb_hresetn`` close to an ``hclk`` edge is not simulated at gate level, so the fabric reset run checks the payload rule only for a reset that the simulator applies cleanly.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutant check draws 30 mutants over all modules and 20 more in control logic, and the bench catches 28 and 16 of them. We read each survivor against this specification. None changes an output that the specification defines, so none can be caught by a check that follows it.
+The mutant check draws 30 mutants over all modules and 20 more in control logic, and the bench catches 28 and 16 of them, the same with the restart run as without it. We read each survivor against this specification. None changes an output that the specification defines, so none can be caught by a check that follows it.
 
 .. list-table::
    :header-rows: 1
@@ -889,27 +976,32 @@ The mutant check draws 30 mutants over all modules and 20 more in control logic,
      - a history word keeps its value through a core reset
      - The word is shifted out within 48 cycles, while ``dac_valid`` is still low and ``dac_i`` and ``dac_q`` carry no defined value.
 
-The partition's own sign-off run (p11) draws its mutants inside the partition, which the bench reaches through the top, and catches 26 of 30 (two more proved equivalent) and 16 of 20 (one more proved equivalent, one set aside). Its eight survivors have not all been read against this specification yet, so each stays open until it has a better test or a reading:
+The partition's own sign-off run (p11) draws its mutants inside the partition, which the bench reaches through the top, and caught 26 of 30 and 16 of 20 of them. We ran its function checks again (design, bench, coverage and mutants) with the restart run and the fifth partition, on the same RTL, which gives the same draw. They catch 28 of 30 (two more proved equivalent) and 20 of 20 (one more proved equivalent, one set aside). The numbers in brackets are those of the run's mutant list.
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - mutant
-     - state
-   * - ``bmod_mixer``, ``smp_valid`` (two mutants)
-     - ``smp_valid`` stuck at 0, or its pipeline stage inverted in reset
-     - The top leaves each partition's ``smp_valid`` unconnected, so no bench through the top can see it. Open: a check at the partition's pins is needed.
-   * - ``bmod_nco`` and ``bmod_symbol_fetch``, reset of a gate enable and of ``unpack_entry_valid``
-     - the reset term stuck inactive
-     - The two-state simulation starts every flop at 0, which hides a lost reset. Open.
-   * - ``bmod_queue``, bypass condition (two mutants)
-     - a term of the bypass condition stuck at 0 or inverted
-     - Not read yet.
-   * - ``bmod_context``, shadow entry bit 10 of carrier 0
-     - the bit stuck at 0
-     - Not read yet. The bench may never write a 1 to that bit of carrier 0's context.
-   * - ``bmod_clock_gate``, the active-context gate of carrier 3
+     - outcome
+   * - ``bmod_mixer``, ``smp_valid`` (96)
+     - stuck at 0
+     - Caught by restart at the fifth partition's pins.
+   * - ``bmod_mixer``, ``smp_valid`` (94)
+     - its pipeline stage inverted, so ``smp_valid`` is high in three cycles of four
+     - Caught by restart at the fifth partition's pins.
+   * - ``bmod_symbol_fetch``, reset of carrier 2's ``unpack_entry_valid`` (92)
+     - the reset term stuck inactive, which leaves the ``ctx_run`` term
+     - Caught by restart. The fifth partition takes ``rst_n`` with ``ctx_run`` high, and its carrier 2 then sends the old word's symbols instead of zeros. Through the top the ``ctx_run`` term does the reset, because the top drops ``ctx_run`` with the partitions' reset.
+   * - ``bmod_queue``, bypass condition of carrier 2 (22, 93)
+     - ``accept && (level == 0)`` stuck at 0, or ``!read_returning`` inverted, so the first word into an empty queue goes to the SRAM
+     - Caught by restart. The SRAM read waits for the end of the burst, so carrier 2 misses its first symbol, which sets its underflow flag and changes the DAC output.
+   * - ``bmod_context``, shadow entry bit 10 of carrier 0 (30)
+     - stuck at 0
+     - Caught by restart. Carriers 0 and 4 step to the next table word 64 samples into the slot, and without the bit they stay on the old one.
+   * - ``bmod_nco``, reset of carrier 0's phase gate enable (18)
+     - the reset term stuck inactive, so ``phi`` keeps its value through a reset
+     - Survives restart, both through the top and at the fifth partition with ``ctx_run`` high. After any reset every context is 0 and the delay lines are empty, so the carrier gives only zero samples until its first switch, and the switch sample already takes ``phi`` from the new phase. An old ``phi`` only ever multiplies zeros, so no output can change. The proof does not finish within the check's time limit.
+   * - ``bmod_clock_gate``, active-context gate of carrier 3 (15)
      - its clock inverted
-     - Not read yet.
-
+     - Survives every run. The active context of carrier 3 then loads on the falling edge of ``clk``, half a cycle early, with the same value, because its enable and data come from rising-edge registers. The active context is read only in preparation cycles, and in the one that loads it the switch reads the pending context instead, so every register takes the same value as without the mutant. A zero-delay simulation cannot show this, and a wrong clock edge is a matter for timing analysis.
