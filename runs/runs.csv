@@ -22,3 +22,4 @@ t09,2026-12-20,top,detailed route failed (DRT-0255 on two north pins),9.9,0.0,12
 t10,2026-12-20,top,detailed route failed (DRT-0255 on an off-track pin),-45.4,,7.4,0,n/a,5929.7,,
 t11,2026-12-20,top,stopped after the tree (port groups on stale taps),-277.1,,,,n/a,,,
 t12,2026-12-21,top,GDS and sign-off (open: slack -16.7/-42.0 ps; clock slew; IR),-16.7,-26.9,-42.0,0,pending,5903.1,42597,0.809
+p12,2026-12-21,partition,GDS and sign-off (SIGNOFF PASS; stack sources; restart bench),8.0,0.0,7.0,0.000,0,4407.5,30882,0.536
