@@ -4,6 +4,59 @@
 # SS (the clock-tree database of the trial run before t13). Sinks more than 70 um from their driver
 # are grouped by place, and each group moves to a buffer at its middle, fed over a repeater every
 # 50 um. Inputs that the attachments route are short by then.
+# A buffer on a route goes to the nearest point on a row outside every macro, found by stepping
+# 1 um at a time in the four directions. Points over a partition or in the notch are more than the
+# detailed placer's reach away from any row (DPL-0036 in the trial run before t13).
+proc legal_point { block x y } {
+  if { ![info exists ::legal_rows] } {
+    set ::legal_rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lappend ::legal_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set ::legal_macros {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend ::legal_macros [list [expr {[$box xMin] - 1500}] [expr {[$box yMin] - 1500}] \
+          [expr {[$box xMax] + 1500}] [expr {[$box yMax] + 1500}]]
+      }
+    }
+  }
+  for { set step 0 } { $step <= 150 } { incr step } {
+    foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1} {
+      if { $step == 0 && ($dx != 0 || $dy != 0) } {
+        continue
+      }
+      set px [expr {int($x + $dx * $step * 1000)}]
+      set py [expr {int($y + $dy * $step * 1000)}]
+      set on_row 0
+      foreach box $::legal_rows {
+        lassign $box x0 y0 x1 y1
+        if { $px >= $x0 && $px <= $x1 - 2000 && $py >= $y0 && $py <= $y1 } {
+          set on_row 1
+          break
+        }
+      }
+      if { !$on_row } {
+        continue
+      }
+      set free 1
+      foreach box $::legal_macros {
+        lassign $box x0 y0 x1 y1
+        if { $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        return [list $px $py]
+      }
+    }
+  }
+  utl::error FLW 968 "no row within 150 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
 proc clock_wire_groups { block net limit } {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -44,12 +97,12 @@ proc clock_wire_groups { block net limit } {
   return [list $x0 $y0 $groups]
 }
 
-proc repair_clock_wires { block limit } {
+proc repair_clock_wires { block limit { pattern * } } {
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set repaired 0
   set added 0
   foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
+    if { [$net getSigType] != "CLOCK" || ![string match $pattern [$net getName]] } {
       continue
     }
     set found [clock_wire_groups $block $net $limit]
@@ -90,7 +143,7 @@ proc repair_clock_wires { block limit } {
       set base "[string map {[ _ ] _ . _} [$net getName]]_wire${group_index}"
       foreach position $positions {
         set buffer [odb::dbInst_create $block $master "${base}_$step"]
-        $buffer setLocation [expr {int([lindex $position 0])}] [expr {int([lindex $position 1])}]
+        $buffer setLocation {*}[legal_point $block [lindex $position 0] [lindex $position 1]]
         $buffer setPlacementStatus PLACED
         set wire [odb::dbNet_create $block "${base}_net_$step"]
         $wire setSigType CLOCK

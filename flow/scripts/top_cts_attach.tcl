@@ -128,7 +128,7 @@ proc clock_route { block tap input name } {
       set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
     }
     set buffer [odb::dbInst_create $block $master "${name}_route_$step"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation {*}[legal_point $block $x $y]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${name}_route_net_$step"]
     $net setSigType CLOCK
@@ -151,18 +151,21 @@ puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, pa
 set port [$block findBTerm clk]
 set taps [clock_taps $block $port]
 
-# The tap nearest the point among those up to 20 ps ahead of the target, else the latest ahead of it,
-# else the port.
+# The tap whose estimated arrival at the point is nearest the target. A route adds a buffer at the
+# tap and one every 50 um beyond the first 75, about 20 ps each at the fast corner with their wire.
+# The SRAMs' own clock nets are no taps, since delay buffers go in front of them later.
 proc choose_tap { taps target x y } {
-  set best [lindex $taps 0]
+  set best ""
   set best_key ""
   foreach tap $taps {
     lassign $tap net arrival box
-    if { $arrival > $target } {
+    if { [string match sram_clock_* [$net getName]] } {
       continue
     }
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set key [expr {$target - $arrival <= 20.0 ? $distance : 1e12 + 1e3 * ($target - $arrival)}]
+    set buffers [expr {$distance < 30000 ? 0 : 1 + int(max(0, $distance - 75000) / 50000 + 0.999)}]
+    set estimate [expr {$arrival + 20.0 * $buffers}]
+    set key [expr {abs($estimate - $target) + $distance / 1e6}]
     if { $best_key == "" || $key < $best_key } {
       set best $tap
       set best_key $key
@@ -220,7 +223,7 @@ foreach entry $::partition_clock_pins {
   set aim [expr {$target - 10.0}]
   set best ""
   foreach attempt {1 2 3 4} {
-    lassign [choose_tap $taps [expr {$aim - 15.0}] $x $y] tap tap_arrival
+    lassign [choose_tap $taps $aim $x $y] tap tap_arrival
     if { $tap == [$port getNet] } {
       set tap [port_feeder $block $port $buffer_master]
     }
@@ -229,6 +232,7 @@ foreach entry $::partition_clock_pins {
     sta::worst_slack_cmd min
     set arrival [clock_arrival [get_pins $name/clk] min]
     set error [expr {$arrival - $target}]
+    puts [format "  %s attempt %d: tap %s at %.1f ps, pin at %.1f ps" $name $attempt [$tap getName] $tap_arrival $arrival]
     set key [expr {$error > 0.0 ? 1000.0 + $error : -$error}]
     if { $best == "" || $key < [lindex $best 0] } {
       set best [list $key $tap $tap_arrival]

@@ -16,9 +16,8 @@ read_sdc $::env(BMOD_SDC)
 source flow/scripts/scan_controls.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/scripts/top_port_clocks.tcl
 # The SRAMs' attachments take the first tap that is early enough, however far.
-repair_clock_wires [ord::get_db_block] 70000
+repair_clock_wires [ord::get_db_block] 70000 sram_clock_*
 source flow/scripts/top_sram_clocks.tcl
 
 # PARTITION INPUTS WHILE THE VIEWS ARE PLACED
@@ -34,10 +33,17 @@ if { $insertion == 0.0 } {
 }
 
 # REPAIR
+# The port-register groups are hung after the first repair, on taps measured then: hung before it,
+# the stream registers came 28 ps after the registers' mean once repair and legalization were done
+# (the trial run before t13). A second repair follows.
 repair_timing_helper
 detailed_placement
 global_connect
 estimate_parasitics -placement
+source flow/scripts/top_port_clocks.tcl
 source flow/scripts/top_partition_delay.tcl
+repair_timing_helper
+detailed_placement
 global_connect
+estimate_parasitics -placement
 source flow/scripts/top_clock_report.tcl

@@ -94,13 +94,23 @@ foreach group {stream strobe dac} {
   }
 
   # TAP
-  set aim $register_mean
-  foreach attempt {1 2} {
-    lassign [choose_tap [lrange $taps 1 end] [expr {$aim - 15.0}] $x $y] tap tap_arrival
-    set repeaters [clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"]
+  # As for the partitions' pins, the best of three taps is kept, early before late.
+  set aim [expr {$register_mean - 40.0}]
+  set best ""
+  foreach attempt {1 2 3} {
+    lassign [choose_tap [lrange $taps 1 end] $aim $x $y] tap tap_arrival
+    clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"
     set arrival [group_arrival $pins]
-    set aim [expr {$aim - ($arrival - $register_mean)}]
+    set error [expr {$arrival - $register_mean}]
+    set key [expr {$error > 5.0 ? 1000.0 + $error : abs($error)}]
+    if { $best == "" || $key < [lindex $best 0] } {
+      set best [list $key $tap $tap_arrival]
+    }
+    set aim [expr {$aim - $error}]
   }
+  lassign $best key tap tap_arrival
+  set repeaters [clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"]
+  set arrival [group_arrival $pins]
 
   # DELAY
   set delays 0
