@@ -2,8 +2,8 @@
 # The tree builder placed some branch buffers far from the leaves they drive: one on the spine drove
 # 16 leaf buffers of the stream region 80 to 110 um away, and their inputs saw up to 186 ps of slew at
 # SS (the clock-tree database of the trial run before t13). Sinks more than 70 um from their driver
-# are grouped by place, and each group moves to a buffer at its middle, fed over a repeater every
-# 50 um. Inputs that the attachments route are short by then.
+# are grouped by place, and each group moves to a buffer at its middle, fed over repeaters along a
+# route path. Inputs that the attachments route are short by then.
 # A buffer on a route goes to the nearest point on a row outside every macro, found by stepping
 # 1 um at a time in the four directions. Points over a partition or in the notch are more than the
 # detailed placer's reach away from any row (DPL-0036 in the trial run before t13).
@@ -55,6 +55,82 @@ proc legal_point { block x y } {
     }
   }
   utl::error FLW 968 "no row within 150 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# ROUTE PATHS
+# A clock route runs as an L either way round where that keeps off the macros, or else down or up
+# to the middle of the spine, along it and back. Buffers stand on the path at most 80 um apart, from
+# the sink back towards the driver. Straight L routes over P2 put the plan SRAMs' repeaters far off
+# their path, and the wires then broke B0's 110 ps (the clock-tree database of t13).
+proc segment_crosses { xa ya xb yb box } {
+  lassign $box x0 y0 x1 y1
+  set sx0 [expr {min($xa, $xb)}]
+  set sx1 [expr {max($xa, $xb)}]
+  set sy0 [expr {min($ya, $yb)}]
+  set sy1 [expr {max($ya, $yb)}]
+  return [expr {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1}]
+}
+
+proc route_path { block x0 y0 x1 y1 } {
+  legal_point $block $x0 $y0
+  set spine [expr {round(($::env(BMOD_NORTH_ROW_Y) - $::env(BMOD_SPINE_WIDTH) / 2.0) * [$block getDbUnitsPerMicron])}]
+  set candidates [list \
+    [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
+    [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]] \
+    [list [list $x0 $y0] [list $x0 $spine] [list $x1 $spine] [list $x1 $y1]]]
+  foreach path $candidates {
+    set clear 1
+    for { set index 1 } { $index < [llength $path] } { incr index } {
+      lassign [lindex $path [expr {$index - 1}]] xa ya
+      lassign [lindex $path $index] xb yb
+      foreach box $::legal_macros {
+        if { [segment_crosses $xa $ya $xb $yb $box] } {
+          set clear 0
+        }
+      }
+    }
+    if { $clear } {
+      return $path
+    }
+  }
+  return [lindex $candidates end]
+}
+
+proc path_length { path } {
+  set length 0
+  for { set index 1 } { $index < [llength $path] } { incr index } {
+    lassign [lindex $path [expr {$index - 1}]] xa ya
+    lassign [lindex $path $index] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+proc point_along { path along } {
+  for { set index 1 } { $index < [llength $path] } { incr index } {
+    lassign [lindex $path [expr {$index - 1}]] xa ya
+    lassign [lindex $path $index] xb yb
+    set step [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if { $along <= $step || $index == [llength $path] - 1 } {
+      set fraction [expr {$step == 0 ? 0.0 : min(1.0, double($along) / $step)}]
+      return [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+    }
+    set along [expr {$along - $step}]
+  }
+}
+
+# Positions along the path, the last at its end, then every 80 um back while more than 40 um from
+# its start. With branch set, a first buffer also stands at the start.
+proc route_positions { path branch } {
+  set length [path_length $path]
+  set positions {}
+  for { set along $length } { $along > 40000 } { set along [expr {$along - 80000}] } {
+    set positions [linsert $positions 0 [point_along $path $along]]
+  }
+  if { $branch } {
+    set positions [linsert $positions 0 [point_along $path 0]]
+  }
+  return $positions
 }
 
 proc clock_wire_groups { block net limit } {
@@ -122,22 +198,9 @@ proc repair_clock_wires { block limit { pattern * } } {
       }
       set x1 [expr {$x / [llength $members]}]
       set y1 [expr {$y / [llength $members]}]
-      set dx [expr {$x1 - $x0}]
-      set dy [expr {$y1 - $y0}]
-      set length [expr {abs($dx) + abs($dy)}]
-
-      # Buffers stand at the group's middle and every 50 um back towards the driver.
-      set positions {}
-      for { set along $length } { $along > 25000 } { set along [expr {$along - 50000}] } {
-        if { $along <= abs($dx) } {
-          set px [expr {$x0 + ($dx < 0 ? -$along : $along)}]
-          set py $y0
-        } else {
-          set px $x1
-          set py [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-        }
-        set positions [linsert $positions 0 [list $px $py]]
-      }
+      set path [route_path $block $x0 $y0 $x1 $y1]
+      set length [path_length $path]
+      set positions [route_positions $path 0]
       set previous $net
       set step 0
       set base "[string map {[ _ ] _ . _} [$net getName]]_wire${group_index}"

@@ -2,8 +2,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # PARTITION INSERTION DELAY
-# The partition's port registers, whose mean clock latency the views' session writes beside the fast
-# view, are lined up with the top's registers. Aimed by the view's latest register instead, the port
+# The partition's port registers, whose mean clock latency the views' sessions write beside each
+# view, are lined up with the top's registers at the fast and the slow corner. Aimed by the view's latest register instead, the port
 # registers stood 32 to 70 ps ahead of the top's (t12, flat timing). The view's early clock tree
 # path is the SRAMs'. A view from the placed partition is timed from an ideal clock and gives no
 # tree, so its pin is balanced with the registers, and the boundary is then an estimate.
@@ -16,10 +16,13 @@ if { $early == "" } {
   utl::error FLW 965 "no clock tree path on clk in $view"
 }
 set insertion 0.0
+set insertion_slow 0.0
 if { $early != 0.0 } {
-  set ports [file join $::env(BMOD_PARTITION_VIEWS) bmod_partition_fast.ports]
-  if { ![file exists $ports] || ![regexp {port_register_latency ([\d.]+)} [read [open $ports]] -> insertion] } {
-    utl::error FLW 966 "no port register latency in $ports"
+  foreach {corner variable} {fast insertion slow insertion_slow} {
+    set ports [file join $::env(BMOD_PARTITION_VIEWS) bmod_partition_$corner.ports]
+    if { ![file exists $ports] || ![regexp {port_register_latency ([\d.]+)} [read [open $ports]] -> $variable] } {
+      utl::error FLW 966 "no port register latency in $ports"
+    }
   }
 }
 
@@ -37,18 +40,28 @@ proc clock_arrival { pin min_max } {
 }
 
 # MEAN ARRIVAL AT THE TOP'S REGISTERS
-# Early arrivals, which are the fast corner's, at the flops alone (the SRAMs are registers too).
-proc register_mean { } {
+# At the flops alone (the SRAMs are registers too): early arrivals are the fast corner's, late ones
+# the slow corner's.
+proc register_mean { { min_max min } } {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set arrival [clock_arrival $pin min]
+    set arrival [clock_arrival $pin $min_max]
     if { $arrival != "" && [get_property $pin lib_pin_name] == "CLK" } {
       set total [expr {$total + $arrival}]
       incr count
     }
   }
   return [list [expr {$total / $count}] $count]
+}
+
+# A clock pin's error against its targets, the mean of the fast corner's early and the slow corner's
+# late error. A route's stages scale by about 1.8 from fast to slow, the tree's registers by 1.9 and
+# the partition's own latency by 1.6, so one aim can't meet both corners, and the error is shared.
+proc clock_error { pin target_fast target_slow } {
+  set fast [clock_arrival $pin min]
+  set slow [clock_arrival $pin max]
+  return [list [expr {(($fast - $target_fast) + ($slow - $target_slow)) / 2.0}] $fast $slow]
 }
 
 # A delay buffer goes in front of a clock input, beside its cell, and the timer is updated.
@@ -68,8 +81,8 @@ proc insert_clock_delay { block master input name index } {
 }
 
 # CLOCK ROUTES
-# A clock input far from its tap is fed through a buffer beside the tap and repeaters at most 50 um
-# apart along the route, so that an attachment never hangs a long wire on the tree. Hung directly, such
+# A clock input far from its tap is fed through a buffer beside the tap and repeaters along a route
+# path (flow/scripts/top_clock_wires.tcl), so that an attachment never hangs a long wire on the tree. Hung directly, such
 # wires gave 289.5 ps of slew at the partitions' clock buffers and at the leaves on the same nets (t12).
 set ::clock_routes [dict create]
 proc clock_route { block tap input name } {
@@ -102,31 +115,17 @@ proc clock_route { block tap input name } {
   set sink [$input getBBox]
   set x1 [expr {([$sink xMin] + [$sink xMax]) / 2}]
   set y1 [expr {([$sink yMin] + [$sink yMax]) / 2}]
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set length [expr {abs($dx) + abs($dy)}]
-  if { $length < 30000 } {
+  if { abs($x1 - $x0) + abs($y1 - $y0) < 30000 } {
     $input connect $tap
     return 0
   }
 
-  # The first buffer stands at the tap, the others every 50 um back from the sink.
-  set positions [list 0]
-  for { set along [expr {$length - 45000}] } { $along > 25000 } { set along [expr {$along - 50000}] } {
-    set positions [linsert $positions 1 $along]
-  }
   set insts {}
   set nets {}
   set previous $tap
   set step 0
-  foreach along $positions {
-    if { $along <= abs($dx) } {
-      set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-    }
+  foreach position [route_positions [route_path $block $x0 $y0 $x1 $y1] 1] {
+    lassign $position x y
     set buffer [odb::dbInst_create $block $master "${name}_route_$step"]
     $buffer setLocation {*}[legal_point $block $x $y]
     $buffer setPlacementStatus PLACED
@@ -145,25 +144,29 @@ proc clock_route { block tap input name } {
 }
 
 lassign [register_mean] mean count
-puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps, partition port registers at %.1f ps, fast corner" \
-  $count $mean $insertion]
+set mean_slow [lindex [register_mean max] 0]
+puts [format "Partition clock: top registers on clk %d, mean arrival %.1f ps fast, %.1f ps slow, partition port registers at %.1f and %.1f ps" \
+  $count $mean $mean_slow $insertion $insertion_slow]
 
 set port [$block findBTerm clk]
 set taps [clock_taps $block $port]
 
 # The tap whose estimated arrival at the point is nearest the target. A route adds a buffer at the
-# tap and one every 50 um beyond the first 75, about 20 ps each at the fast corner with their wire.
-# The SRAMs' own clock nets are no taps, since delay buffers go in front of them later.
+# tap and one every 80 um beyond the first 40, about 20 ps each at the fast corner with their wire.
+# The SRAMs', partitions' and port groups' own clock nets and routes are no taps: delay buffers go
+# in front of them later, and in t13 the strobe registers took a lockup latches' net.
 proc choose_tap { taps target x y } {
   set best ""
   set best_key ""
   foreach tap $taps {
     lassign $tap net arrival box
-    if { [string match sram_clock_* [$net getName]] } {
+    set net_name [$net getName]
+    if { [string match sram_clock_* $net_name] || [string match u_part* $net_name] ||
+         [string match port_clock_* $net_name] || [string match *_route_net_* $net_name] } {
       continue
     }
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set buffers [expr {$distance < 30000 ? 0 : 1 + int(max(0, $distance - 75000) / 50000 + 0.999)}]
+    set buffers [expr {$distance < 30000 ? 0 : 1 + int(max(0, $distance - 40000) / 80000 + 0.999)}]
     set estimate [expr {$arrival + 20.0 * $buffers}]
     set key [expr {abs($estimate - $target) + $distance / 1e6}]
     if { $best_key == "" || $key < $best_key } {
@@ -198,6 +201,7 @@ proc port_feeder { block port master } {
 # the trunk so that the pin leads the top's registers by the port registers' latency.
 set buffer_master [$db findMaster BUFx24_ASAP7_75t_L]
 set target [expr {$mean - $insertion}]
+set target_slow [expr {$mean_slow - $insertion_slow}]
 foreach entry $::partition_clock_pins {
   set pin [lindex $entry 0]
   set partition [$pin getInst]
@@ -220,7 +224,7 @@ foreach entry $::partition_clock_pins {
 
   # Up to four taps are tried, and the best is kept. A pin that comes early is mended by delay
   # buffers after the repair, one that comes late is not, so early is preferred.
-  set aim [expr {$target - 10.0}]
+  set aim [expr {$target + 10.0}]
   set best ""
   foreach attempt {1 2 3 4} {
     lassign [choose_tap $taps $aim $x $y] tap tap_arrival
@@ -230,22 +234,22 @@ foreach entry $::partition_clock_pins {
     clock_route $block $tap [$buffer findITerm A] "${name}_clock"
     estimate_parasitics -placement
     sta::worst_slack_cmd min
-    set arrival [clock_arrival [get_pins $name/clk] min]
-    set error [expr {$arrival - $target}]
-    puts [format "  %s attempt %d: tap %s at %.1f ps, pin at %.1f ps" $name $attempt [$tap getName] $tap_arrival $arrival]
+    lassign [clock_error [get_pins $name/clk] $target $target_slow] error arrival arrival_slow
+    puts [format "  %s attempt %d: tap %s at %.1f ps, pin at %.1f and %.1f ps" $name $attempt [$tap getName] \
+      $tap_arrival $arrival $arrival_slow]
     set key [expr {$error > 0.0 ? 1000.0 + $error : -$error}]
     if { $best == "" || $key < [lindex $best 0] } {
       set best [list $key $tap $tap_arrival]
     }
-    set aim [expr {$aim - $error}]
+    set aim [expr {$aim - $error / 1.4}]
   }
   lassign $best key tap tap_arrival
   set repeaters [clock_route $block $tap [$buffer findITerm A] "${name}_clock"]
   estimate_parasitics -placement
   sta::worst_slack_cmd min
-  set arrival [clock_arrival [get_pins $name/clk] min]
-  puts [format "Partition %s clock on %s (tap at %.1f ps, %d repeaters): pin at %.1f ps, target %.1f ps (fast corner, estimated)" \
-    $name [$tap getName] $tap_arrival $repeaters $arrival $target]
+  lassign [clock_error [get_pins $name/clk] $target $target_slow] error arrival arrival_slow
+  puts [format "Partition %s clock on %s (tap at %.1f ps, %d repeaters): pin at %.1f and %.1f ps, targets %.1f and %.1f ps (fast and slow, estimated)" \
+    $name [$tap getName] $tap_arrival $repeaters $arrival $arrival_slow $target $target_slow]
 }
 
 # LOCKUP LATCHES

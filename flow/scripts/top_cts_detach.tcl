@@ -1,6 +1,29 @@
+source flow/scripts/top_clock_wires.tcl
+
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 and M5 at about 20.
 set_wire_rc -clock -layer M5
+
+# CLOCK PORT BUFFER
+# The clock port drove the long wires to the first buffers of the tree itself, and its net read more
+# than B0's 110 ps at both corners (t13). A BUFx16f at the pin takes over every load.
+set block [ord::get_db_block]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set box [[lindex [$port getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_port_buffer]
+$root_buffer setLocation {*}[legal_point $block [expr {([$box xMin] + [$box xMax]) / 2}] \
+  [expr {([$box yMin] + [$box yMax]) / 2 - 3000}]]
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_port_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs and the partitions on a macro tree of their own, clocked apart
@@ -8,7 +31,7 @@ set_wire_rc -clock -layer M5
 # once it is built.
 set ::sram_clock_pins {}
 set ::partition_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { $master == "bmod_partition" } {
     set pin [$inst findITerm clk]

@@ -16,8 +16,6 @@ read_sdc $::env(BMOD_SDC)
 source flow/scripts/scan_controls.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The SRAMs' attachments take the first tap that is early enough, however far.
-repair_clock_wires [ord::get_db_block] 70000 sram_clock_*
 source flow/scripts/top_sram_clocks.tcl
 
 # PARTITION INPUTS WHILE THE VIEWS ARE PLACED

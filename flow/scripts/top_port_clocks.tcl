@@ -17,14 +17,22 @@ proc group_clock_pins { group } {
   return $pins
 }
 
-proc group_arrival { pins } {
+proc group_arrival { pins { min_max min } } {
   estimate_parasitics -placement
   sta::worst_slack_cmd min
   set total 0.0
   foreach clock $pins {
-    set total [expr {$total + [clock_arrival [get_pins [[$clock getInst] getName]/CLK] min]}]
+    set total [expr {$total + [clock_arrival [get_pins [[$clock getInst] getName]/CLK] $min_max]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# The group's error against the registers' mean, shared between the fast and the slow corner as for
+# the partitions' pins.
+proc group_error { pins mean mean_slow } {
+  set fast [group_arrival $pins min]
+  set slow [group_arrival $pins max]
+  return [list [expr {(($fast - $mean) + ($slow - $mean_slow)) / 2.0}] $fast $slow]
 }
 
 set block [ord::get_db_block]
@@ -37,6 +45,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd min
 set taps [clock_taps $block $port]
 set register_mean [lindex [register_mean] 0]
+set register_mean_slow [lindex [register_mean max] 0]
 
 foreach group {stream strobe dac} {
   set pins [group_clock_pins $group]
@@ -100,25 +109,24 @@ foreach group {stream strobe dac} {
   foreach attempt {1 2 3} {
     lassign [choose_tap [lrange $taps 1 end] $aim $x $y] tap tap_arrival
     clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"
-    set arrival [group_arrival $pins]
-    set error [expr {$arrival - $register_mean}]
+    set error [lindex [group_error $pins $register_mean $register_mean_slow] 0]
     set key [expr {$error > 5.0 ? 1000.0 + $error : abs($error)}]
     if { $best == "" || $key < [lindex $best 0] } {
       set best [list $key $tap $tap_arrival]
     }
-    set aim [expr {$aim - $error}]
+    set aim [expr {$aim - $error / 1.4}]
   }
   lassign $best key tap tap_arrival
   set repeaters [clock_route $block $tap [$buffer findITerm A] "port_clock_${group}"]
-  set arrival [group_arrival $pins]
+  lassign [group_error $pins $register_mean $register_mean_slow] error arrival arrival_slow
 
   # DELAY
   set delays 0
-  while { $register_mean - $arrival > 10.0 && $delays < 8 } {
+  while { $error < -10.0 && $delays < 8 } {
     insert_clock_delay $block $delay_master [$buffer findITerm A] "port_clock_${group}" $delays
-    set arrival [group_arrival $pins]
+    lassign [group_error $pins $register_mean $register_mean_slow] error arrival arrival_slow
     incr delays
   }
-  puts [format "Port registers %s: %d on %d leaves from %s (tap at %.1f ps, %d repeaters) and %d delay buffers, mean %.1f ps against the registers' %.1f ps (fast corner, estimated)" \
-    $group [llength $pins] $leaves [$tap getName] $tap_arrival $repeaters $delays $arrival $register_mean]
+  puts [format "Port registers %s: %d on %d leaves from %s (tap at %.1f ps, %d repeaters) and %d delay buffers, mean %.1f and %.1f ps against the registers' %.1f and %.1f ps (fast and slow, estimated)" \
+    $group [llength $pins] $leaves [$tap getName] $tap_arrival $repeaters $delays $arrival $arrival_slow $register_mean $register_mean_slow]
 }

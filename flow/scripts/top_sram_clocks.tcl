@@ -31,6 +31,24 @@ foreach entry $::sram_clock_pins {
   }
   set sram_sta_pin [get_pins -of_objects [get_cells $sram_name] -filter "lib_pin_name == clk"]
 
+  # The attachment puts its first buffer halfway to its tap, however far, and in t13 the wire from
+  # there to the SRAM crossed P2 and broke B0's 110 ps. The first buffer moves beside its tap, and
+  # the wire on to the SRAM's own buffer gets a route.
+  set first [$buffer_input getInst]
+  set tap_box ""
+  foreach iterm [[$buffer_input getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set tap_box [$iterm getBBox]
+    }
+  }
+  if { $tap_box != "" } {
+    $first setLocation {*}[legal_point $block [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}] \
+      [expr {([$tap_box yMin] + [$tap_box yMax]) / 2}]]
+  }
+  set repeaters [clock_route $block [[$first findITerm Y] getNet] [$last findITerm A] "sram_clock_${index}"]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd min
+
   # The taps of the tree all lie far from the plan SRAMs and bring them after their target, so delay
   # buffers go in front of the first buffer until the SRAM is within 15 ps ahead of its target.
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -41,8 +59,8 @@ foreach entry $::sram_clock_pins {
     set measured [early_arrival $sram_sta_pin]
     incr delays
   }
-  puts [format "Plan SRAM %s clock at %.1f ps after %d delay buffers, registers from %.1f ps, target %.1f ps (fast corner, estimated)" \
-    $sram_name $measured $delays $earliest $target]
+  puts [format "Plan SRAM %s clock at %.1f ps after %d repeaters and %d delay buffers, registers from %.1f ps, target %.1f ps (fast corner, estimated)" \
+    $sram_name $measured $repeaters $delays $earliest $target]
   incr index
 }
 estimate_parasitics -placement
