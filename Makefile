@@ -286,3 +286,4 @@ signoff:
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+include flow/eco.mk

@@ -8,6 +8,7 @@ STEPS=$OUT/steps
 THREADS=${THREADS:-8}
 PART_RESULTS=build/partition/results/asap7/bmod_partition/base
 TOP_RESULTS=build/top/results/asap7/tandil_bmod/base
+TOP_A0=build/eco/top/results/asap7/tandil_bmod/a0
 rm -rf "$STEPS"
 mkdir -p "$STEPS"
 
@@ -30,6 +31,11 @@ partition_lane() {
 }
 partition_lane &
 partition_pid=$!
+# The top's closure ECO reads the parasitics of a run on the routed database, then the whole run
+# judges the ECO's result.
+step top_routed_parasitics signoff run signoff/tandil_bmod.toml --only parasitics -j "$THREADS" \
+  -D layout="$TOP_RESULTS/6_final" --out "$OUT/top_routed"
+step top_eco make eco-top NUM_CORES="$THREADS"
 step top_signoff signoff run signoff/tandil_bmod.toml -j "$THREADS" --out "$OUT/top"
 wait $partition_pid
 
@@ -47,9 +53,17 @@ for mode in func shift; do
 done
 
 # TOP CHECKS
-step top_scan python3 scripts/check_scan.py --level top "$TOP_RESULTS/6_final.v" "$PART_RESULTS/6_final.v" \
+step top_scan python3 scripts/check_scan.py --level top "$TOP_A0/7_eco.v" "$PART_RESULTS/6_final.v" \
   build/check_scan/top
 step top_targets openroad -python -exit -no_splash scripts/check_targets.py --level top
 step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top --threads 4
+
+# B0
+# Each level's B0 ECO on its A0 layout, the partition's B0 views, and a sign-off run of each on the
+# B0 configurations. The top's B0 run reads the partition's from its default folder.
+step partition_b0 make b0-partition b0-abstract-partition NUM_CORES="$THREADS"
+step partition_b0_signoff signoff run signoff/bmod_partition_b0.toml -j "$THREADS"
+step top_b0 make b0-top NUM_CORES="$THREADS"
+step top_b0_signoff signoff run signoff/tandil_bmod_b0.toml -j "$THREADS"
 
 summary signoff

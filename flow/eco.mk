@@ -1,0 +1,194 @@
+# ECO STAGES
+# flow/scripts/eco_repair.tcl repairs a level's routed database into a stage of its own: the A0
+# closure round on the A0 SDCs, and the B0 round on the B0 SDCs. Every stage is keyed on the
+# content of its inputs, as the flow's own stages are.
+ECO_SCRIPT = flow/scripts/eco_repair.tcl
+ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
+
+# Start databases and the sign-off run's parasitics, which must come from the same database.
+# Without them the stage estimates from placement.
+PART_A0_ODB ?= $(PART_RESULTS)/6_final.odb
+PART_A0_SPEF ?= build/signoff/partition/parasitics
+# The top's A0 closure ECO starts from the routed database with the parasitics of a sign-off run
+# on it alone (make signoff runs that), and its result is the top's A0 database, which B0 starts
+# from with the A0 sign-off run's parasitics.
+TOP_ROUTED_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_ROUTED_SPEF ?= build/signoff/top_routed/parasitics
+TOP_A0_ODB ?= build/eco/top/results/asap7/tandil_bmod/a0/7_eco.odb
+TOP_A0_SPEF ?= build/signoff/top/parasitics
+A0_PART_VIEWS ?= $(PART)/abstract
+eco_spefs = $(wildcard $(1)/SS.spef $(1)/FF.spef)
+
+B0_PART_B0_SDCS = flow/partition/bmod_partition_b0_func.sdc flow/partition/bmod_partition_b0_shift.sdc
+B0_TOP_B0_SDCS = flow/top/tandil_bmod_b0_func.sdc flow/top/tandil_bmod_b0_shift.sdc
+
+# A0 PARTITION
+ECO_PART = build/eco/partition
+ECO_PART_RESULTS = $(ECO_PART)/results/asap7/bmod_partition/a0
+ECO_PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(ECO_PART) FLOW_VARIANT=a0 \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco-partition eco-top b0-partition b0-abstract-partition b0-top
+eco-partition: $(ECO_PART)/eco.done
+
+$(ECO_PART)/eco.key: FORCE
+	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
+	  flow/partition/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+
+$(ECO_PART)/eco.done: $(ECO_PART)/eco.key
+	rm -f $(ECO_PART_RESULTS)/7_eco.*
+	$(ECO_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) \
+	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(PART_SDCS)' \
+	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_PART_RESULTS) BMOD_ECO_STEM=7_eco
+	$(ECO_PART_ORFS) do-gds
+	cp $(ECO_PART_RESULTS)/6_final.gds $(ECO_PART_RESULTS)/7_eco.gds
+	grep "^figure" $(ECO_PART)/logs/asap7/bmod_partition/a0/7_eco.log
+	cp $< $@
+
+# A0 TOP
+ECO_TOP = build/eco/top
+ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/tandil_bmod/a0
+ECO_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(ECO_TOP) FLOW_VARIANT=a0 \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+eco-top: $(ECO_TOP)/eco.done
+
+$(ECO_TOP)/eco.key: FORCE
+	@$(STAMP) $@ $(TOP_ROUTED_ODB) $(call eco_spefs,$(TOP_ROUTED_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
+	  $(A0_PART_VIEWS)/bmod_partition_slow.lib $(A0_PART_VIEWS)/bmod_partition_fast.lib \
+	  flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+
+$(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
+	rm -f $(ECO_TOP_RESULTS)/7_eco.*
+	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) run RUN_SCRIPT=$(ECO_SCRIPT) \
+	  RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) \
+	  BMOD_ECO_START=$(TOP_ROUTED_ODB) BMOD_ECO_SPEF=$(TOP_ROUTED_SPEF) BMOD_ECO_SDCS='$(TOP_SDCS)' \
+	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_TOP_RESULTS) BMOD_ECO_STEM=7_eco
+	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/7_eco.gds
+	grep "^figure" $(ECO_TOP)/logs/asap7/tandil_bmod/a0/7_eco.log
+	cp $< $@
+
+# B0 PARTITION
+# B0 repairs hold and transition on the A0 database, and leaves setup as it stands.
+B0_PART = build/b0/partition
+B0_PART_RESULTS = $(B0_PART)/results/asap7/bmod_partition/b0
+B0_PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(B0_PART) FLOW_VARIANT=b0 \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+b0-partition: $(B0_PART)/b0.done
+b0-abstract-partition: $(B0_PART)/abstract.done
+
+$(B0_PART)/b0.key: FORCE
+	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
+	  $(B0_PART_B0_SDCS) flow/partition/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+
+$(B0_PART)/b0.done: $(B0_PART)/b0.key
+	rm -f $(B0_PART_RESULTS)/7_b0.*
+	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(ECO_SETTINGS) \
+	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' \
+	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
+	$(B0_PART_ORFS) do-gds
+	cp $(B0_PART_RESULTS)/6_final.gds $(B0_PART_RESULTS)/7_b0.gds
+	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0.log
+	cp $< $@
+
+# The views are written one corner a session by the flow's own writer. It reads the final stage
+# of its results folder, so the B0 database and its extraction are linked there under those names.
+$(B0_PART)/abstract.key: $(B0_PART)/b0.done FORCE
+	@$(STAMP) $@ $< flow/scripts/write_abstract.tcl $(B0_PART_B0_SDCS) $(PART_SDCS) $(SETTINGS)
+
+$(B0_PART)/abstract.done: $(B0_PART)/abstract.key
+	ln -sf 7_b0.odb $(B0_PART_RESULTS)/6_final.odb
+	ln -sf 7_b0.spef $(B0_PART_RESULTS)/6_final.spef
+	mkdir -p $(B0_PART)/abstract
+	for corner in slow typical fast; do \
+	  $(B0_PART_ORFS) run RUN_SCRIPT=flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    BMOD_CORNER=$$corner BMOD_STAGE=6_final BMOD_SDC=flow/partition/bmod_partition_b0_func.sdc \
+	    BMOD_ABSTRACT=$(B0_PART)/abstract || exit 1; \
+	done
+	cp $< $@
+
+# B0 TOP
+# The top reads the partition's B0 views and takes the partition's B0 layout into its GDS.
+B0_TOP = build/b0/top
+B0_TOP_RESULTS = $(B0_TOP)/results/asap7/tandil_bmod/b0
+B0_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(B0_TOP) FLOW_VARIANT=b0 \
+  DONT_USE_CELLS='$(DONT_USE)' BMOD_PARTITION_VIEWS=$(B0_PART)/abstract \
+  ADDITIONAL_GDS=$(B0_PART_RESULTS)/7_b0.gds
+
+b0-top: $(B0_TOP)/b0.done
+
+$(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
+	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
+	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+
+$(B0_TOP)/b0.done: $(B0_TOP)/b0.key
+	rm -f $(B0_TOP_RESULTS)/7_b0.*
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(ECO_SETTINGS) \
+	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' \
+	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
+	$(B0_TOP_ORFS) do-gds
+	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
+	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log
+	cp $< $@
+
+# HANDOFF
+# Each level and revision is gathered into build/handoff/LEVEL/REVISION from its build and its
+# sign-off run, and doc/handoff_manifest.csv lists every file. A B0 SDC reads its A0 SDC, so
+# both go along. The top is the die, so it hands off no LEF or Liberty of its own.
+HANDOFF = build/handoff
+HANDOFF_MANIFEST ?= doc/handoff_manifest.csv
+HANDOFF_LEVELS ?= partition top
+A0_PART_RUN ?= build/signoff/partition
+A0_TOP_RUN ?= build/signoff/top
+B0_PART_RUN ?= build/signoff/bmod_partition_b0
+B0_TOP_RUN ?= build/signoff/tandil_bmod_b0
+HANDOFF_COPY = $(PYTHON) scripts/handoff_manifest.py copy --output $(HANDOFF)
+handoff_spefs = $(foreach corner,SS TT FF,$(1)_$(corner).spef=$(2)/parasitics/$(corner).spef)
+handoff_libs = $(foreach corner,slow typical fast,bmod_partition_$(corner).lib=$(1)/bmod_partition_$(corner).lib)
+handoff_sdcs = $(foreach sdc,$(1),$(notdir $(sdc))=$(sdc))
+
+HANDOFF_NEEDS = $(if $(filter partition,$(HANDOFF_LEVELS)),$(B0_PART)/abstract.done) \
+  $(if $(filter top,$(HANDOFF_LEVELS)),$(B0_TOP)/b0.done)
+
+.PHONY: handoff a0-baseline pin-order
+handoff: $(HANDOFF_NEEDS)
+	rm -rf $(HANDOFF)
+ifneq ($(filter partition,$(HANDOFF_LEVELS)),)
+	$(HANDOFF_COPY) --level partition --revision A0 --run $(A0_PART_RUN) \
+	  bmod_partition.odb=$(PART_RESULTS)/6_final.odb bmod_partition.gds=$(PART_RESULTS)/6_final.gds \
+	  bmod_partition.v=$(PART_RESULTS)/6_final.v bmod_partition.lef=$(A0_PART_VIEWS)/bmod_partition.lef \
+	  $(call handoff_libs,$(A0_PART_VIEWS)) $(call handoff_spefs,bmod_partition,$(A0_PART_RUN)) \
+	  $(call handoff_sdcs,$(PART_SDCS))
+	$(HANDOFF_COPY) --level partition --revision B0 --run $(B0_PART_RUN) \
+	  bmod_partition.odb=$(B0_PART_RESULTS)/7_b0.odb bmod_partition.gds=$(B0_PART_RESULTS)/7_b0.gds \
+	  bmod_partition.v=$(B0_PART_RESULTS)/7_b0.v bmod_partition.lef=$(B0_PART)/abstract/bmod_partition.lef \
+	  $(call handoff_libs,$(B0_PART)/abstract) $(call handoff_spefs,bmod_partition,$(B0_PART_RUN)) \
+	  $(call handoff_sdcs,$(B0_PART_B0_SDCS) $(PART_SDCS))
+endif
+ifneq ($(filter top,$(HANDOFF_LEVELS)),)
+	$(HANDOFF_COPY) --level top --revision A0 --run $(A0_TOP_RUN) \
+	  tandil_bmod.odb=$(TOP_A0_ODB) tandil_bmod.gds=$(ECO_TOP_RESULTS)/7_eco.gds \
+	  tandil_bmod.v=$(ECO_TOP_RESULTS)/7_eco.v $(call handoff_spefs,tandil_bmod,$(A0_TOP_RUN)) \
+	  $(call handoff_sdcs,$(TOP_SDCS))
+	$(HANDOFF_COPY) --level top --revision B0 --run $(B0_TOP_RUN) \
+	  tandil_bmod.odb=$(B0_TOP_RESULTS)/7_b0.odb tandil_bmod.gds=$(B0_TOP_RESULTS)/7_b0.gds \
+	  tandil_bmod.v=$(B0_TOP_RESULTS)/7_b0.v $(call handoff_spefs,tandil_bmod,$(B0_TOP_RUN)) \
+	  $(call handoff_sdcs,$(B0_TOP_B0_SDCS) $(TOP_SDCS))
+endif
+	$(PYTHON) scripts/handoff_manifest.py manifest $(HANDOFF) $(HANDOFF_MANIFEST)
+
+# A0 BASELINE
+# The signed-off A0 layout of each level, for comparison with later revisions.
+a0-baseline:
+	$(OPENROAD) -python -exit -no_splash scripts/record_baseline.py $(BASELINE_ARGS) \
+	  partition=$(A0_PART_RUN) top=$(A0_TOP_RUN) doc/a0_baseline.csv
+
+# PIN ORDER
+# Edge, layer, position and order of every signal pin, from each level's routed database.
+pin-order:
+	$(OPENROAD) -python -exit -no_splash scripts/write_pin_order.py $(PART_RESULTS)/6_final.odb \
+	  doc/pins/bmod_partition.pins
+	$(OPENROAD) -python -exit -no_splash scripts/write_pin_order.py $(TOP_RESULTS)/6_final.odb \
+	  doc/pins/tandil_bmod.pins
