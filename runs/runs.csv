@@ -23,3 +23,4 @@ t10,2026-12-20,top,detailed route failed (DRT-0255 on an off-track pin),-45.4,,7
 t11,2026-12-20,top,stopped after the tree (port groups on stale taps),-277.1,,,,n/a,,,
 t12,2026-12-21,top,GDS and sign-off (open: slack -16.7/-42.0 ps; clock slew; IR),-16.7,-26.9,-42.0,0,pending,5903.1,42597,0.809
 p12,2026-12-21,partition,GDS and sign-off (SIGNOFF PASS; stack sources; restart bench),8.0,0.0,7.0,0.000,0,4407.5,30882,0.536
+t13,2026-12-21,top,GDS and part of sign-off (IR 1.14/1.27%; hold -39.0 ps at SS),1.6,0.0,-39.0,0,n/a,5793.8,41203,0.808
