@@ -230,12 +230,14 @@ $(TOP)/report.done: $(TOP)/report.key
 -include flow/top/backend.mk
 
 .PHONY: check-scan-top check-scan-top-bad
-check-scan-top: $(TOP)/final.done $(PART)/final.done
-	$(PYTHON) scripts/check_scan.py --level top $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v $(TOP)/check_scan
+# The top's A0 netlist is its closure ECO's (flow/eco.mk).
+TOP_A0_NETLIST = build/eco/top/results/asap7/tandil_bmod/a0/7_eco.v
+check-scan-top: build/eco/top/eco.done $(PART)/final.done
+	$(PYTHON) scripts/check_scan.py --level top $(TOP_A0_NETLIST) $(PART_RESULTS)/6_final.v $(TOP)/check_scan
 
-check-scan-top-bad: $(TOP)/final.done $(PART)/final.done
+check-scan-top-bad: build/eco/top/eco.done $(PART)/final.done
 	mkdir -p $(TOP)/bad
-	perl -0pe 's/(bmod_partition u_part3 \([^;]*?\.scan_en\()[^()]*\)/$${1}1\x27b0)/' $(TOP_RESULTS)/6_final.v \
+	perl -0pe 's/(bmod_partition u_part3 \([^;]*?\.scan_en\()[^()]*\)/$${1}1\x27b0)/' $(TOP_A0_NETLIST) \
 	  > $(TOP)/bad/6_final_scan_enable.v
 	$(PYTHON) scripts/check_scan.py --level top $(TOP)/bad/6_final_scan_enable.v $(PART_RESULTS)/6_final.v \
 	  $(TOP)/bad/check_scan

@@ -228,7 +228,7 @@ def trace_chains(count, instances, assigns, directions, levels):
             cell, _, pins = instances[index]
             if (pin == "SI" and index in scan_flops) or (pin == "D" and index in latches):
                 elements.append((index, item_parity))
-            elif pin == "A" and AND_GATE.match(cell) and pins.get("B") in test_mode_nets:
+            elif AND_GATE.match(cell) and pin in ("A", "B") and pins.get("B" if pin == "A" else "A") in test_mode_nets:
                 more_elements, more_ends = follow(pins.get("Y"), item_parity, port_out, True)
                 elements += more_elements
                 ends += more_ends
