@@ -138,6 +138,48 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# CLOCK PORT FEED
+# At the top the plan SRAMs' attachment took the clock port itself as its tap, and the wire to
+# their first buffers, 137 um away, gave the port's net 272 ps of slew (t15). A BUFx16f beside the
+# tree's own buffer at the pin takes those loads over, so that the port's net stays short. The A0
+# tree is not frozen yet, and both nets are routed again with the other changed nets.
+set eco_clock_nets [dict create]
+if { [env_var_exists_and_non_empty BMOD_ECO_CLOCK_PORT] } {
+  set port_net [[$block findBTerm $::env(BMOD_ECO_CLOCK_PORT)] getNet]
+  set root ""
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      if { [[$iterm getInst] getName] == "clk_port_buffer" } {
+        set root [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if { $root ne "" && [llength $loads] > 0 } {
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_port_feed_buffer]
+    $feed setLocation {*}[$root getLocation]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clk_port_feed]
+    $feed_net setSigType CLOCK
+    $port_net setDoNotTouch 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed_net
+    }
+    [$feed findITerm A] connect $port_net
+    [$feed findITerm Y] connect $feed_net
+    foreach net [list $port_net $feed_net] {
+      $net setDoNotTouch 1
+      dict set clock_nets [$net getName] $net
+      dict set eco_clock_nets [$net getName] $net
+    }
+    dict set clock_cells [$feed getName] $feed
+    puts "eco: [llength $loads] loads of the clock port moved behind clk_port_feed_buffer"
+  }
+}
+
 # Nets that the repair changes are estimated from placement. Each repair command hands them
 # to the global router again, whose estimate stopped repair_design with RSZ-0074 on a net
 # whose stored guides miss a pin.
@@ -249,7 +291,7 @@ foreach inst [concat $changed $moved] {
     if { $net eq "NULL" || [$net isSpecial] } {
       continue
     }
-    if { [dict exists $clock_nets [$net getName]] } {
+    if { [dict exists $clock_nets [$net getName]] && ![dict exists $eco_clock_nets [$net getName]] } {
       error "eco: clock net [$net getName] is connected to changed cell [$inst getName]"
     }
     dict set rerouted [$net getName] $net
