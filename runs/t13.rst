@@ -45,7 +45,7 @@ A sign-off run of the classes that t12 left open (``--only structure,crossings,e
 
 The sequencer's loop is gone from the worst paths. The plan SRAMs' read data still misses hold at SS: their capture registers sit on a branch that the tree builder drove from 137 um away, 735 ps late at SS, while the SRAMs are aimed 65 ps ahead of their earliest input register. ``scripts/check_b0_delta.py --level top`` on t13's clock-tree database: 0.81% (335 of 41,209 instances), within 1.5%, but four clock nets over B0's 110 ps: the clock port's own net and three nets of the plan SRAMs' attachments, whose first buffer stood halfway to a far tap and whose repeaters were pushed off P2.
 
-Its partition pins were aimed at the fast corner alone. The views' port registers scale from fast to slow by 1.56 (130.6 to 204.0 ps) and the top's registers by 1.86, so the pins that met the fast target stood 40 to 70 ps early at SS (282.9 ps against about 306 ps). Not run on t13: drc, lvs, the function checks, flat timing. t14 and t15 (the next records) took these findings into the tree.
+Its partition pins were aimed at the fast corner alone. The views' port registers scale from fast to slow by 1.56 (130.6 to 204.0 ps) and the top's registers by 1.86, so after routing the pins stood -3 to +14 ps from their target at FF but 23 to 49 ps early at SS (257.0 to 282.9 ps against 306.1 ps). Not run on t13: drc, lvs, the function checks, flat timing. t14 and t15 (the next records) took these findings into the tree.
 
 The top by unit after routing (router along the west spine, hub and plan in the east strip, transform, polyphase and rotator in the hub under the spine):
 
