@@ -3,7 +3,7 @@ Design review
 
 Before design work the plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and kept only the faults they could show (O for ordinary operation, L for limits, errors and mode changes, B for budgets). A second review of the revised plan added R1 to R5. The table gives each failing case, the fix now in the specification or the reason for none, and the run that covers it.
 
-Every bench run named below exists and passes bit-exactly against the reference model, and the spectrum check and the placement runs exist. The covering runs that need a clock tree or a routed database (the hold at FF and SS on SRAM inputs, the hold-buffer share, the B0 delta count, the B0 SDC check) and the four-state simulation are not run yet, and the entries that name them say so.
+Every bench run named below exists and passes bit-exactly against the reference model, and the spectrum check, the placement runs and the routed runs named below exist.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +83,12 @@ Every bench run named below exists and passes bit-exactly against the reference 
      - The SRAM clock offset sized at SS. 50 ps of buffers there is about 29 ps at FF, while the SRAM hold stays 50 ps, so every SRAM input misses hold at FF by up to 3 ps (A0) or 8 ps (B0).
      - serious
      - Offset sized at FF, about 65 ps there and about 110 ps at SS.
-     - Routed SRAM-input hold in p11: +45.8 ps at FF and +130.6 ps at SS, with no hold buffer on an SRAM input and hold buffers at 3.5% of the cell area. At the top (t12) the plan SRAMs' inputs pass, but the SRAMs are clocked 213 ps ahead and their read data misses hold (open).
+     - Routed SRAM-input hold in p11: +45.8 ps at FF and +130.6 ps at SS, with no hold buffer on an SRAM input and hold buffers at 3.5% of the cell area. At the top the plan SRAMs were clocked 213 ps ahead of their registers in t12 and their read data missed hold. With the SRAMs' attachment routed from its tap and aimed 65 ps ahead of their earliest input register, t15 read -6.6 ps after routing, and its closure ECO left every hold endpoint, SRAM inputs and read data included, passing in the top's sign-off run.
    * - B2
      - About 340 SRAM inputs per partition, hundreds of hold endpoints just above A0's target, and weak xp33 gates that pass 150 ps but not 110 ps. The B0 rework can exceed 3% of instances.
      - serious
      - The B0 delta is counted on the first clock-tree database, and A0's repair margins and barred cells are set so that it fits in half the allowance.
-     - ``scripts/check_b0_delta.py`` on each level's first clock-tree database. With 15 ps hold and setup margins and a 30% slew margin the partition's delta fell from 2.41% (p10) to 0.76% (p11). The top's is 1.73% on t12 (hold margin 12 ps), over half the allowance, and open.
+     - ``scripts/check_b0_delta.py`` on each level's first clock-tree database. With 15 ps hold and setup margins and a 30% slew margin the partition's delta fell from 2.41% (p10) to 0.76% (p11). The top's was 1.73% on t12 (hold margin 12 ps); with the reworked tree it is 0.81% on t13 and 1.17% on t15, within half the allowance.
    * - B3
      - The locked limits allow a hold uncertainty of 5 ps and a max transition of 150 ps, and a configuration can't override an included value, so B0 could sign off on A0 rules.
      - serious
@@ -103,7 +103,7 @@ Every bench run named below exists and passes bit-exactly against the reference 
      - H = 2P + 12 puts the notch's top edge in the middle of the spine, which leaves 6 um east of the inner corner.
      - minor
      - H = 2P + 24, with P3 12 um above the south edge.
-     - ``scripts/check_targets.py --level top``. In t06 the spine cleared the notch by 10.80 um, because the core margin came out of the channel under P3. Since t08 the north row stands on the north edge and P3 12 um above the south edge, so the spine is 12.00 um wide on both sides of the inner corner.
+     - ``scripts/check_targets.py --level top``. In t06 the spine cleared the notch by 10.80 um, because the core margin came out of the channel under P3. Since t08 the north row stands on the north edge and P3 12 um above the south edge, so the spine is 12.00 um wide on both sides of the inner corner (again on t15).
    * - B6
      - The hub is at least 7,300 um² against about 3,150 um² of top cells, so it can't reach the 55% of the first plan.
      - minor

@@ -398,7 +398,11 @@ Clocks
 - ``func``, with both clocks at speed and ``scan_en`` and ``test_mode`` at 0,
 - ``shift``, with both clocks at 100 MHz and ``scan_en`` and ``test_mode`` at 1 by case analysis.
 
-Each partition builds its own tree. The top's tree feeds each partition's clock pin early by that partition's insertion delay, taken from its routed run, so that the registers on both sides of a level boundary see the same mean clock arrival. The top's port registers (stream, strobe, DAC) are balanced within 30 ps of the mean arrival. Flat timing across both levels confirms the boundary paths.
+Each partition builds its own tree. The top's tree feeds each partition's clock pin early by the mean clock latency of that partition's port registers, which the partition's routed views give per corner, so that the registers on both sides of a level boundary see the same mean clock arrival. The top's port registers (stream, strobe, DAC) are balanced within 30 ps of the mean arrival. Flat timing across both levels confirms the boundary paths.
+
+The two levels do not scale alike between corners. The partition's port registers are 130.6 ps behind its pin at FF and 204.0 ps at SS (a ratio of 1.56), the top's registers 301 ps and 549 ps behind the port (1.82), and a buffered route to a partition's pin scales by about 1.8. No single feed meets both corners, so each pin and each port-register group is aimed at the mean of its fast-corner and slow-corner errors, which leaves each within about 20 ps at both.
+
+The top's tree is built by the tree builder from a buffer at the clock pin. Every clock input that the flow attaches afterwards (partition pins, SRAMs, port-register groups, lockup latches) is fed through a buffer beside its tap and repeaters at most 80 um apart, along an L path or through the spine where an L would cross a macro, and sinks more than 70 um from their driver in the built tree are moved behind such repeaters. The B0 ECO keeps the tree frozen, so every clock net must meet B0's 110 ps already at A0. On t15's clock-tree database two tree nets still read 111.0 and 112.5 ps (``scripts/check_b0_delta.py``), and the clock port's own net read 272 ps until the closure ECO moved its two far loads behind a buffer at the pin.
 
 SRAM clock pins are clocked ahead of the registers that drive them, to absorb the SRAMs' 50 ps input hold without strings of hold buffers. The offset must cover the hold at the fast corner, where buffer delay is smallest, so we size it there at 65 ps (50 ps hold, 10 ps B0 hold uncertainty and 5 ps margin). The same buffers give about 110 ps at the slow corner, which costs the SRAM input paths at SS (see Sizes, margins and timing budgets).
 

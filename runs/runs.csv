@@ -24,3 +24,5 @@ t11,2026-12-20,top,stopped after the tree (port groups on stale taps),-277.1,,,,
 t12,2026-12-21,top,GDS and sign-off (open: slack -16.7/-42.0 ps; clock slew; IR),-16.7,-26.9,-42.0,0,pending,5903.1,42597,0.809
 p12,2026-12-21,partition,GDS and sign-off (SIGNOFF PASS; stack sources; restart bench),8.0,0.0,7.0,0.000,0,4407.5,30882,0.536
 t13,2026-12-21,top,GDS and part of sign-off (IR 1.14/1.27%; hold -39.0 ps at SS),1.6,0.0,-39.0,0,n/a,5793.8,41203,0.808
+t14,2026-12-21,top,stopped after global route (pins aimed at the fast corner alone; replaced by t15),,,,0,n/a,,,
+t15,2026-12-21,top,GDS after closure ECO and sign-off (SIGNOFF PASS),1.9,0.0,3.0,0,0,5833.8,41717,0.808

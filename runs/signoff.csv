@@ -13,18 +13,33 @@ bmod_partition,setup_slack_ns,0.00798
 bmod_partition,synth_cells,26329
 bmod_partition,timed_endpoints,17668
 bmod_partition,wire_length_um,170384
+bmod_partition_b0,b0_changed_cells,252
+bmod_partition_b0,bench_dac_msps,1062.5
+bmod_partition_b0,bench_symbol_msps,33.2
+bmod_partition_b0,cell_area_um2,4430.06
+bmod_partition_b0,core_area_um2,14113.4
+bmod_partition_b0,die_area_um2,14631.3
+bmod_partition_b0,excepted_endpoints,0
+bmod_partition_b0,exceptions,4
+bmod_partition_b0,hold_slack_ns,0.003647
+bmod_partition_b0,period_ns,0.9412
+bmod_partition_b0,power_mw,40.7019
+bmod_partition_b0,setup_slack_ns,0.008845
+bmod_partition_b0,synth_cells,26329
+bmod_partition_b0,timed_endpoints,17668
+bmod_partition_b0,wire_length_um,170869
 tandil_bmod,bench_dac_msps,1062.5
 tandil_bmod,bench_symbol_msps,33.2
-tandil_bmod,cell_area_um2,5903.08
+tandil_bmod,cell_area_um2,5833.82
 tandil_bmod,core_area_um2,109287
 tandil_bmod,die_area_um2,110857
 tandil_bmod,excepted_endpoints,336
 tandil_bmod,exceptions,16
-tandil_bmod,hold_slack_ns,-0.04204
+tandil_bmod,hold_slack_ns,0.003037
 tandil_bmod,max_delays_ns,0.9412
 tandil_bmod,period_ns,0.9412
-tandil_bmod,power_mw,198.451
-tandil_bmod,setup_slack_ns,-0.016691
-tandil_bmod,synth_cells,34626
-tandil_bmod,timed_endpoints,21939
-tandil_bmod,wire_length_um,342800
+tandil_bmod,power_mw,198.549
+tandil_bmod,setup_slack_ns,0.001903
+tandil_bmod,synth_cells,34583
+tandil_bmod,timed_endpoints,21971
+tandil_bmod,wire_length_um,340085
