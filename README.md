@@ -6,7 +6,7 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ## Targets and measured figures
 
-A0 is signed off at both levels: the partition's whole run (p12) and the top's whole run (t15 after its closure ECO) each give `SIGNOFF PASS`, and flat timing across the hierarchy and every own check pass on the same builds. B0 is open: the partition's B0 ECO passes every check but slew on six pins, and the top's B0 ECO has not been run. Figures are the sign-off runs' unless the last column names a script.
+At A0 both levels give `SIGNOFF PASS` in whole runs: the partition (p12) and the top (t15 after its closure ECO), on builds of the flow at a444e50 with the configurations at 5d6b0bf, and flat timing across the hierarchy and every own check pass on the same builds. Those builds were made stage by stage this session, not by one `make signoff` from a clean checkout, so the design is not yet signed off in the project's sense; that run is the next step. B0 is open: the partition's B0 ECO passes every check but slew on six pins, and the top's B0 ECO has not been run. Figures are the sign-off runs' unless the last column names a script.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ A0 is signed off at both levels: the partition's whole run (p12) and the top's w
 
 RTL is frozen at 23b3d09, with one later change that t12's equivalence report called for: the top's RTL wires the partitions' scan chains and their lockup latches (`rtl/tandil_bmod.sv`), so that synthesis and layout agree on every partition scan input. It changes no functional path (the equivalence and RTL checks compare with `scan_en` and `test_mode` low, and pass).
 
-The partition is signed off (p12), fed at the points where the top's via stacks land on its pins. The top (t15) is signed off on the closure ECO's layout (`make eco-top`): the ECO moved the clock port's two far loads behind a buffer at the pin and added 235 slew and hold buffers on the routed database. Each class that t12 left open was fixed at its cause:
+The partition passes its whole run (p12), fed at the points where the top's via stacks land on its pins. The top (t15) passes its whole run on the closure ECO's layout (`make eco-top`): the ECO moved the clock port's two far loads behind a buffer at the pin and added 235 slew and hold buffers on the routed database. Each class that t12 left open was fixed at its cause:
 
 - the power grid: an M8/M9 mesh with via stacks on every partition pin's midpoint, fed from the bump array (`flow/scripts/power_sources.py`), with cut pitches and pads that the deck accepts (`flow/scripts/top_pdn.tcl`);
 - the clock tree: a buffer at the clock pin, every attachment routed with repeaters along macro-free paths, long tree wires repaired, and each partition pin and port-register group aimed at both corners;
