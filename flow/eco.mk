@@ -3,7 +3,7 @@
 # closure round on the A0 SDCs, and the B0 round on the B0 SDCs. Every stage is keyed on the
 # content of its inputs, as the flow's own stages are.
 ECO_SCRIPT = flow/scripts/eco_repair.tcl
-ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
+ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
 
 # Start databases and the sign-off run's parasitics, which must come from the same database.
 # Without them the stage estimates from placement.

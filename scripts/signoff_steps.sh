@@ -8,7 +8,8 @@ set -uo pipefail
 # Two lanes run side by side once the partition is built: the partition lane (its sign-off run,
 # own checks and B0 ECO) at SIDE_THREADS, and the top lane (flow, closure ECO, sign-off run, B0)
 # at THREADS. The thread counts are pinned, since the router's result depends on them.
-# SIGNOFF_FLAGS goes to every whole sign-off run (for example "--release --record").
+# SIGNOFF_FLAGS goes to every whole sign-off run (for example "--release", which compares
+# each run with its record in runs/signoff.csv).
 # Each step logs to build/signoff/steps/STEP.log.
 OUT=build/signoff
 STEPS=$OUT/steps
@@ -35,7 +36,10 @@ await() {
 }
 mark() { touch "$STEPS/$1.mark"; }
 
-step partition_build make abstract-partition NUM_CORES="$THREADS"
+# The views come from the routed partition only when its final stage exists as make starts, so
+# the route and the views are two makes.
+step partition_build make final-partition NUM_CORES="$THREADS"
+step partition_views make abstract-partition NUM_CORES="$THREADS"
 
 # PARTITION LANE
 # The partition's run goes first, since the top's run reads it (its levels check) and the B0 ECO

@@ -124,11 +124,190 @@ dict for {name inst} $clock_cells {
 }
 puts "eco: [dict size $clock_nets] clock nets, [dict size $clock_cells] clock cells ($kinds)"
 
+# EXTRACTED SLEW
+# repair_design judges slew on placement estimates, and those fell short of the routed wire on a
+# few nets: in p12's B0 round it counted no violation where the extraction gave the cfg_rdata
+# port buffers (BUFx2, 40 um from their pins) 118.5 ps and a 65 um branch behind a BUFx12f
+# 116.5 ps, against 110. So the pins over the limit less the margin are listed from the
+# extraction before the repair, and each whose net the repair left as it was is mended after it.
+# The extraction is what the sign-off run reads, so its margin (percent) is smaller than the
+# estimate's.
+set slew_margin $::env(BMOD_ECO_SLEW_MARGIN)
+set extracted_margin $::env(BMOD_ECO_EXTRACTED_SLEW_MARGIN)
+
+# The database escapes the brackets of an instance's name, which the timing reports print plain.
+proc escaped { name } {
+  set slash [string last / $name]
+  if { $slash < 0 } {
+    return $name
+  }
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  if { [string first \\ $inst] < 0 } {
+    set inst [string map {[ \\[ ] \\]} $inst]
+  }
+  return $inst[string range $name $slash end]
+}
+
+proc find_iterm_or_bterm { name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [escaped $name]] {
+    set term [$block findITerm $candidate]
+    if { $term ne "NULL" } {
+      return $term
+    }
+  }
+  return [$block findBTerm $name]
+}
+
+# A pin or port by its exact name, which may hold brackets and escapes that a pattern would read.
+proc sta_pin { name } {
+  set pin NULL
+  foreach candidate [list $name [string map {\\ ""} $name] [escaped $name]] {
+    if { $pin eq "NULL" || $pin eq "" } {
+      set pin [sta::find_pin $candidate]
+    }
+  }
+  if { $pin eq "NULL" || $pin eq "" } {
+    error "eco: no pin or port $name"
+  }
+  return $pin
+}
+
+# Pin name -> {net, driver pin, driver's slew, pin location} for every pin over the target.
+proc extracted_slew_pins { margin } {
+  set block [ord::get_db_block]
+  set limit [sta::max_slew_check_limit]
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew] } {
+      continue
+    }
+    set term [find_iterm_or_bterm $name]
+    if { $term eq "NULL" } {
+      error "eco: slew report names $name, which is neither a pin nor a port"
+    }
+    set net [$term getNet]
+    if { [string first / $name] >= 0 } {
+      set location [lrange [$term getAvgXY] 1 2]
+    } else {
+      set location [lrange [$term getFirstPinLocation] 1 2]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "" } {
+      puts "eco: $name ($slew ps) is driven by a port, not mended"
+      continue
+    }
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set driver_slew [get_property [sta_pin $driver_name] slew_max]
+    dict set pins $name [list [$net getName] $driver_name $driver_slew $location $slew $target]
+  }
+  puts "eco: [dict size $pins] pins over [format %.1f $target] ps on the extracted parasitics"
+  return $pins
+}
+
+# A driver whose own slew is above 80% of the target is upsized in its family, to at least twice
+# its drive where the library has it; else a buffer halfway between driver and pin takes the pin.
+proc upsized_master { master } {
+  if { ![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_.+)$} $master -> family whole fraction fast vt] } {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set best ""
+  set best_drive 0
+  set largest ""
+  set largest_drive $drive
+  foreach cell [get_lib_cells -quiet */${family}x*_$vt] {
+    set name [get_name $cell]
+    if { ![regexp "^${family}x(\[0-9\]+)(p\[0-9\]+)?(f?)_$vt\$" $name -> w f] } {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set barred 1
+      }
+    }
+    if { $barred } {
+      continue
+    }
+    set d [expr {$w + ($f eq "" ? 0 : "0.[string range $f 1 end]")}]
+    if { $d >= 2 * $drive && ($best eq "" || $d < $best_drive) } {
+      set best $name
+      set best_drive $d
+    }
+    if { $d > $largest_drive } {
+      set largest $name
+      set largest_drive $d
+    }
+  }
+  if { $best ne "" } {
+    return $best
+  }
+  return $largest
+}
+
+proc mend_extracted_slew { pins clock_nets clock_cells } {
+  set block [ord::get_db_block]
+  set mended 0
+  dict for {name record} $pins {
+    lassign $record net_name driver_name driver_slew location slew target
+    set net [$block findNet $net_name]
+    set driver [$block findITerm $driver_name]
+    set load [find_iterm_or_bterm $name]
+    if { $net eq "NULL" || $driver eq "NULL" || [$driver getNet] ne $net || [$load getNet] ne $net } {
+      puts "eco: $name: its net was changed by the repair"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $clock_nets $net_name] || [dict exists $clock_cells [$inst getName]] } {
+      puts "eco: $name ([format %.1f $slew] ps) is on the clock tree, which is frozen; not mended"
+      continue
+    }
+    # Registers and macros keep their masters, so only a buffer can serve behind them.
+    set fixed [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]}]
+    if { !$fixed && $driver_slew > 0.8 * $target } {
+      set bigger [upsized_master $master]
+      if { $bigger ne "" } {
+        replace_cell [sta::find_instance [$inst getName]] $bigger
+        puts "eco: $name ([format %.1f $slew] ps, driver [format %.1f $driver_slew] ps): [$inst getName] $master -> $bigger"
+        incr mended
+        continue
+      }
+    }
+    lassign [$inst getLocation] dx dy
+    lassign $location px py
+    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {($dx + $px) / 2.0 / $micron}]
+    set y [expr {($dy + $py) / 2.0 / $micron}]
+    set buffer [insert_buffer -load_pins [sta_pin $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_slew]
+    puts "eco: $name ([format %.1f $slew] ps, driver [format %.1f $driver_slew] ps): BUFx4 at ([format %.1f $x], [format %.1f $y])"
+    incr mended
+  }
+  puts "figure extracted_slew_mended $mended"
+}
+
 # START
+# Each mode's pins over the slew limit less the margin are taken from the extracted parasitics
+# here, before any repair replaces them by estimates (EXTRACTED SLEW below).
+set extracted_slew [dict create]
 foreach sdc $sdcs mode $modes {
   read_mode $sdc
   report_mode before $mode
+  set extracted_slew [dict merge $extracted_slew [extracted_slew_pins $extracted_margin]]
 }
+puts "eco: [dict size $extracted_slew] pins over the slew target on the extracted parasitics"
 
 remove_fillers
 set start [dict create]
@@ -194,7 +373,6 @@ proc repair { command args } {
 # are timed in both modes. Pin swaps are left out because they move nets between pins of
 # unchanged cells, whose wires would then stay behind.
 set repairs $::env(BMOD_ECO_REPAIR)
-set slew_margin $::env(BMOD_ECO_SLEW_MARGIN)
 set first 1
 foreach sdc $sdcs mode $modes {
   read_mode $sdc
@@ -212,6 +390,10 @@ foreach sdc $sdcs mode $modes {
   }
   set first 0
 }
+
+# The repair worked on estimates; the pins that the extraction put over the target, on nets that
+# it left as they were, are mended now.
+mend_extracted_slew $extracted_slew $clock_nets $clock_cells
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked for the placer.
