@@ -173,7 +173,8 @@ proc sta_pin { name } {
   return $pin
 }
 
-# Pin name -> {net, driver pin, driver's slew, pin location} for every pin over the target.
+# Pin name -> {net, driver pin, driver's master, the net's pin count, driver's slew, pin location,
+# slew, target} for every pin over the target.
 proc extracted_slew_pins { margin } {
   set block [ord::get_db_block]
   set limit [sta::max_slew_check_limit]
@@ -209,7 +210,9 @@ proc extracted_slew_pins { margin } {
     }
     set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     set driver_slew [get_property [sta_pin $driver_name] slew_max]
-    dict set pins $name [list [$net getName] $driver_name $driver_slew $location $slew $target]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    dict set pins $name [list [$net getName] $driver_name [[[$driver getInst] getMaster] getName] $terms \
+      $driver_slew $location $slew $target]
   }
   puts "eco: [dict size $pins] pins over [format %.1f $target] ps on the extracted parasitics"
   return $pins
@@ -258,42 +261,54 @@ proc upsized_master { master } {
 
 proc mend_extracted_slew { pins clock_nets clock_cells } {
   set block [ord::get_db_block]
-  set mended 0
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets [dict create]
   dict for {name record} $pins {
-    lassign $record net_name driver_name driver_slew location slew target
+    dict lappend nets [lindex $record 0] $name
+  }
+  set mended 0
+  dict for {net_name names} $nets {
+    lassign [dict get $pins [lindex $names 0]] net_name driver_name driver_master terms driver_slew
     set net [$block findNet $net_name]
     set driver [$block findITerm $driver_name]
-    set load [find_iterm_or_bterm $name]
-    if { $net eq "NULL" || $driver eq "NULL" || [$driver getNet] ne $net || [$load getNet] ne $net } {
-      puts "eco: $name: its net was changed by the repair"
+    if { $net eq "NULL" || $driver eq "NULL" || [$driver getNet] ne $net
+         || [[[$driver getInst] getMaster] getName] ne $driver_master
+         || [llength [$net getITerms]] + [llength [$net getBTerms]] != $terms } {
+      puts "eco: $net_name: changed by the repair"
       continue
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
     if { [dict exists $clock_nets $net_name] || [dict exists $clock_cells [$inst getName]] } {
-      puts "eco: $name ([format %.1f $slew] ps) is on the clock tree, which is frozen; not mended"
+      puts "eco: $net_name ($names) is on the clock tree, which is frozen; not mended"
       continue
     }
+
     # Registers and macros keep their masters, so only a buffer can serve behind them.
-    set fixed [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]}]
+    set target [lindex [dict get $pins [lindex $names 0]] 7]
+    set fixed [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $driver_master]}]
     if { !$fixed && $driver_slew > 0.8 * $target } {
-      set bigger [upsized_master $master]
+      set bigger [upsized_master $driver_master]
       if { $bigger ne "" } {
         replace_cell [sta::find_instance [$inst getName]] $bigger
-        puts "eco: $name ([format %.1f $slew] ps, driver [format %.1f $driver_slew] ps): [$inst getName] $master -> $bigger"
+        puts "eco: $net_name (driver [format %.1f $driver_slew] ps): [$inst getName] $driver_master -> $bigger"
         incr mended
         continue
       }
     }
     lassign [$inst getLocation] dx dy
-    lassign $location px py
-    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-    set x [expr {($dx + $px) / 2.0 / $micron}]
-    set y [expr {($dy + $py) / 2.0 / $micron}]
-    set buffer [insert_buffer -load_pins [sta_pin $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name eco_slew]
-    puts "eco: $name ([format %.1f $slew] ps, driver [format %.1f $driver_slew] ps): BUFx4 at ([format %.1f $x], [format %.1f $y])"
-    incr mended
+    foreach name $names {
+      lassign [dict get $pins $name] - - - - - location slew
+      if { $name eq $driver_name || [escaped $name] eq $driver_name } {
+        continue
+      }
+      lassign $location px py
+      set x [expr {($dx + $px) / 2.0 / $micron}]
+      set y [expr {($dy + $py) / 2.0 / $micron}]
+      insert_buffer -load_pins [sta_pin $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name eco_slew
+      puts "eco: $name ([format %.1f $slew] ps, driver [format %.1f $driver_slew] ps): BUFx4 at ([format %.1f $x], [format %.1f $y])"
+      incr mended
+    }
   }
   puts "figure extracted_slew_mended $mended"
 }
