@@ -137,7 +137,9 @@ $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 # HANDOFF
 # Each level and revision is gathered into build/handoff/LEVEL/REVISION from its build and its
 # sign-off run, and doc/handoff_manifest.csv lists every file. A B0 SDC reads its A0 SDC, so
-# both go along. The top is the die, so it hands off no LEF or Liberty of its own.
+# both go along. The top's clock attachment reads each view's port-register latency, so the
+# .ports files travel with the Liberty views. The top is the die, so it hands off no LEF or
+# Liberty of its own.
 HANDOFF = build/handoff
 HANDOFF_MANIFEST ?= doc/handoff_manifest.csv
 HANDOFF_LEVELS ?= partition top
@@ -147,7 +149,8 @@ B0_PART_RUN ?= build/signoff/bmod_partition_b0
 B0_TOP_RUN ?= build/signoff/tandil_bmod_b0
 HANDOFF_COPY = $(PYTHON) scripts/handoff_manifest.py copy --output $(HANDOFF)
 handoff_spefs = $(foreach corner,SS TT FF,$(1)_$(corner).spef=$(2)/parasitics/$(corner).spef)
-handoff_libs = $(foreach corner,slow typical fast,bmod_partition_$(corner).lib=$(1)/bmod_partition_$(corner).lib)
+handoff_libs = $(foreach corner,slow typical fast,bmod_partition_$(corner).lib=$(1)/bmod_partition_$(corner).lib \
+  bmod_partition_$(corner).ports=$(1)/bmod_partition_$(corner).ports)
 handoff_sdcs = $(foreach sdc,$(1),$(notdir $(sdc))=$(sdc))
 
 HANDOFF_NEEDS = $(if $(filter partition,$(HANDOFF_LEVELS)),$(B0_PART)/abstract.done) \
