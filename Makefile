@@ -230,7 +230,7 @@ $(TOP)/report.done: $(TOP)/report.key
 -include flow/top/backend.mk
 
 .PHONY: check-scan-top check-scan-top-bad
-# The top's A0 netlist is its closure ECO's (flow/eco.mk).
+# The top's A0 netlist is its closure ECO's (eco/eco.mk).
 TOP_A0_NETLIST = build/eco/top/results/asap7/tandil_bmod/a0/7_eco.v
 check-scan-top: build/eco/top/eco.done $(PART)/final.done
 	$(PYTHON) scripts/check_scan.py --level top $(TOP_A0_NETLIST) $(PART_RESULTS)/6_final.v $(TOP)/check_scan
@@ -288,4 +288,4 @@ signoff:
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
-include flow/eco.mk
+include eco/eco.mk

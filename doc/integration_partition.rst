@@ -19,7 +19,7 @@ u_part3   MX           north           1.08, 12.00
 Views and corners
 -----------------
 
-``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``flow/eco.mk``.
+``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``eco/eco.mk``.
 
 ===================================  ======================================  ==============================================
 hand-off file                        A0 source                               B0 source

@@ -8,7 +8,7 @@ A0 is the closure ECO's result on t15's routed database (``make eco-top``), sign
 Views and corners
 -----------------
 
-``make handoff`` gathers each revision into ``build/handoff/top/A0`` and ``build/handoff/top/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``flow/eco.mk``.
+``make handoff`` gathers each revision into ``build/handoff/top/A0`` and ``build/handoff/top/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``eco/eco.mk``.
 
 ===============================  ================================  ============================================
 hand-off file                    A0 source                         B0 source

@@ -96,8 +96,10 @@ step top_b0_signoff signoff run signoff/tandil_bmod_b0.toml -j "$THREADS" $SIGNO
 wait "$partition_pid" "$checks_pid"
 
 # RECORDS
-# The generated files that describe the result; git diff shows what the run changed in them.
+# The generated files that describe the result (baseline, ECO reports, pin orders). git diff
+# shows what the run changed in them.
 step a0_baseline make a0-baseline
+step eco_reports make eco-reports
 step pin_order make pin-order
 step handoff make handoff
 

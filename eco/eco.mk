@@ -1,8 +1,8 @@
 # ECO STAGES
-# flow/scripts/eco_repair.tcl repairs a level's routed database into a stage of its own: the A0
+# eco/eco_repair.tcl repairs a level's routed database into a stage of its own: the A0
 # closure round on the A0 SDCs, and the B0 round on the B0 SDCs. Every stage is keyed on the
 # content of its inputs, as the flow's own stages are.
-ECO_SCRIPT = flow/scripts/eco_repair.tcl
+ECO_SCRIPT = eco/eco_repair.tcl
 ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
 
 # Start databases and the sign-off run's parasitics, which must come from the same database.
@@ -196,3 +196,11 @@ pin-order:
 	  doc/pins/bmod_partition.pins
 	$(OPENROAD) -python -exit -no_splash scripts/write_pin_order.py $(TOP_RESULTS)/6_final.odb \
 	  doc/pins/tandil_bmod.pins
+
+# ECO REPORTS
+# Instances added, resized and moved, and setup before and after, from each level's A0 and B0
+# sign-off runs.
+.PHONY: eco-reports
+eco-reports:
+	$(PYTHON) eco/eco_report.py bmod_partition_b0 $(A0_PART_RUN) $(B0_PART_RUN) eco/reports/bmod_partition_b0.txt
+	$(PYTHON) eco/eco_report.py tandil_bmod_b0 $(A0_TOP_RUN) $(B0_TOP_RUN) eco/reports/tandil_bmod_b0.txt

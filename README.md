@@ -86,9 +86,9 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of a level |
 | `make abstract-partition`, `make final-top` | the partition to GDS and its per-corner views, the top to GDS |
 | `make signoff` | both levels to GDS, the partition's sign-off run, the top's closure ECO and its sign-off run, every own check below, then the B0 ECOs of both levels and their sign-off runs; hours |
-| `make eco-top` | the top's closure ECO on its routed database (`flow/scripts/eco_repair.tcl`), which reads the parasitics of `signoff run --only parasitics -D layout=build/top/results/asap7/tandil_bmod/base/6_final --out build/signoff/top_routed` |
+| `make eco-top` | the top's closure ECO on its routed database (`eco/eco_repair.tcl`), which reads the parasitics of `signoff run --only parasitics -D layout=build/top/results/asap7/tandil_bmod/base/6_final --out build/signoff/top_routed` |
 | `make b0-partition b0-abstract-partition`, `make b0-top` | the B0 ECO of each level on its A0 layout, and the partition's B0 views |
-| `make handoff`, `make a0-baseline`, `make pin-order` | the hand-off folders and their manifest, the A0 baseline record, the pin orders in `doc/pins/` |
+| `make handoff`, `make a0-baseline`, `make eco-reports`, `make pin-order` | the hand-off folders and their manifest, the A0 baseline record, the ECO reports in `eco/reports/`, the pin orders in `doc/pins/` |
 | `make check-scan`, `make check-scan-top`, `make flat-timing`, `make check-b0-sdc`, `make check-b0-delta` | the own checks one by one, each with a `-bad` target that must fail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/bmod_const.py rtl/bmod_const_pkg.sv` | regenerates the constant package |
