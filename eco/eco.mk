@@ -3,7 +3,10 @@
 # closure round on the A0 SDCs, and the B0 round on the B0 SDCs. Every stage is keyed on the
 # content of its inputs, as the flow's own stages are.
 ECO_SCRIPT = eco/eco_repair.tcl
-ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
+ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
+# B0 also mends the pins that the extraction puts over its limit (eco/eco_repair.tcl), with a
+# buffer only where 50 ps of setup slack can carry one.
+B0_ECO_SETTINGS = $(ECO_SETTINGS) BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_MEND_MIN_SLACK=50
 
 # Start databases and the sign-off run's parasitics, which must come from the same database.
 # Without them the stage estimates from placement.
@@ -82,11 +85,11 @@ b0-abstract-partition: $(B0_PART)/abstract.done
 
 $(B0_PART)/b0.key: FORCE
 	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
-	  $(B0_PART_B0_SDCS) flow/partition/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+	  $(B0_PART_B0_SDCS) flow/partition/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS)"
 
 $(B0_PART)/b0.done: $(B0_PART)/b0.key
 	rm -f $(B0_PART_RESULTS)/7_b0.*
-	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(ECO_SETTINGS) \
+	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' \
 	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_PART_ORFS) do-gds
@@ -122,11 +125,11 @@ b0-top: $(B0_TOP)/b0.done
 
 $(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
 	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
-	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	rm -f $(B0_TOP_RESULTS)/7_b0.*
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(ECO_SETTINGS) \
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' \
 	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds

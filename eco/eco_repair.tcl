@@ -131,9 +131,14 @@ puts "eco: [dict size $clock_nets] clock nets, [dict size $clock_cells] clock ce
 # 116.5 ps, against 110. So the pins over the limit less the margin are listed from the
 # extraction before the repair, and each whose net the repair left as it was is mended after it.
 # The extraction is what the sign-off run reads, so its margin (percent) is smaller than the
-# estimate's.
+# estimate's. The A0 closure round leaves it unset: there a BUFx4 halfway along the sequencer's
+# loop cost 45 ps of setup, against t15's +1.9 ps without the mend.
 set slew_margin $::env(BMOD_ECO_SLEW_MARGIN)
-set extracted_margin $::env(BMOD_ECO_EXTRACTED_SLEW_MARGIN)
+set extracted_margin ""
+if { [env_var_exists_and_non_empty BMOD_ECO_EXTRACTED_SLEW_MARGIN] } {
+  set extracted_margin $::env(BMOD_ECO_EXTRACTED_SLEW_MARGIN)
+  set mend_min_slack $::env(BMOD_ECO_MEND_MIN_SLACK)
+}
 
 # The database escapes the brackets of an instance's name, which the timing reports print plain.
 proc escaped { name } {
@@ -174,7 +179,7 @@ proc sta_pin { name } {
 }
 
 # Pin name -> {net, driver pin, driver's master, the net's pin count, driver's slew, pin location,
-# slew, target} for every pin over the target.
+# slew, target, setup slack} for every pin over the target.
 proc extracted_slew_pins { margin } {
   set block [ord::get_db_block]
   set limit [sta::max_slew_check_limit]
@@ -211,15 +216,17 @@ proc extracted_slew_pins { margin } {
     set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     set driver_slew [get_property [sta_pin $driver_name] slew_max]
     set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set slack [get_property [sta_pin $name] slack_max]
     dict set pins $name [list [$net getName] $driver_name [[[$driver getInst] getMaster] getName] $terms \
-      $driver_slew $location $slew $target]
+      $driver_slew $location $slew $target $slack]
   }
   puts "eco: [dict size $pins] pins over [format %.1f $target] ps on the extracted parasitics"
   return $pins
 }
 
 # A driver whose own slew is above 80% of the target is upsized in its family, to at least twice
-# its drive where the library has it; else a buffer halfway between driver and pin takes the pin.
+# its drive where the library has it; else a buffer halfway between driver and pin takes the pin,
+# where the pin's setup slack can carry it.
 proc upsized_master { master } {
   if { ![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_.+)$} $master -> family whole fraction fast vt] } {
     return ""
@@ -259,7 +266,7 @@ proc upsized_master { master } {
   return $largest
 }
 
-proc mend_extracted_slew { pins clock_nets clock_cells } {
+proc mend_extracted_slew { pins clock_nets clock_cells min_slack } {
   set block [ord::get_db_block]
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets [dict create]
@@ -297,8 +304,12 @@ proc mend_extracted_slew { pins clock_nets clock_cells } {
     }
     lassign [$inst getLocation] dx dy
     foreach name $names {
-      lassign [dict get $pins $name] - - - - - location slew
+      lassign [dict get $pins $name] - - - - - location slew - slack
       if { $name eq $driver_name || [escaped $name] eq $driver_name } {
+        continue
+      }
+      if { $slack < $min_slack } {
+        puts "eco: $name ([format %.1f $slew] ps) has [format %.1f $slack] ps of setup slack, too little for a buffer; not mended"
         continue
       }
       lassign $location px py
@@ -320,7 +331,9 @@ set extracted_slew [dict create]
 foreach sdc $sdcs mode $modes {
   read_mode $sdc
   report_mode before $mode
-  set extracted_slew [dict merge $extracted_slew [extracted_slew_pins $extracted_margin]]
+  if { $extracted_margin ne "" } {
+    set extracted_slew [dict merge $extracted_slew [extracted_slew_pins $extracted_margin]]
+  }
 }
 puts "eco: [dict size $extracted_slew] pins over the slew target on the extracted parasitics"
 
@@ -408,7 +421,9 @@ foreach sdc $sdcs mode $modes {
 
 # The repair worked on estimates; the pins that the extraction put over the target, on nets that
 # it left as they were, are mended now.
-mend_extracted_slew $extracted_slew $clock_nets $clock_cells
+if { $extracted_margin ne "" } {
+  mend_extracted_slew $extracted_slew $clock_nets $clock_cells $mend_min_slack
+}
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked for the placer.
