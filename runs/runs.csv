@@ -26,3 +26,4 @@ p12,2026-12-21,partition,GDS and sign-off (SIGNOFF PASS; stack sources; restart 
 t13,2026-12-21,top,GDS and part of sign-off (IR 1.14/1.27%; hold -39.0 ps at SS),1.6,0.0,-39.0,0,n/a,5793.8,41203,0.808
 t14,2026-12-21,top,stopped after global route (pins aimed at the fast corner alone; replaced by t15),,,,0,n/a,,,
 t15,2026-12-21,top,GDS after closure ECO and sign-off (SIGNOFF PASS),1.9,0.0,3.0,0,0,5833.8,41717,0.808
+p13,2026-12-21,partition,B0 ECO on p12 and B0 sign-off (SIGNOFF PASS with --release; setup goals added after it miss TT/FF by 0.1-1.3 ps),9.1,0.0,3.6,0,0,4430.5,31108,0.538

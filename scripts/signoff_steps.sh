@@ -6,8 +6,9 @@ set -uo pipefail
 # hand-off and the generated files that record the result (A0 baseline, pin orders).
 #
 # Two lanes run side by side once the partition is built: the partition lane (its sign-off run,
-# own checks and B0 ECO) at SIDE_THREADS, and the top lane (flow, closure ECO, sign-off run, B0)
-# at THREADS. The thread counts are pinned, since the router's result depends on them.
+# own checks and B0 ECO) at SIDE_THREADS, and the top lane (flow and closure ECO at THREADS, then
+# its A0 sign-off run beside its B0 ECO at TOP_SIDE_THREADS). The thread counts are pinned, since
+# the router's result can depend on them.
 # SIGNOFF_FLAGS goes to every whole sign-off run (for example "--release", which compares
 # each run with its record in runs/signoff.csv).
 # Each step logs to build/signoff/steps/STEP.log.
@@ -15,10 +16,13 @@ OUT=build/signoff
 STEPS=$OUT/steps
 THREADS=${THREADS:-8}
 SIDE_THREADS=${SIDE_THREADS:-4}
+TOP_SIDE_THREADS=${TOP_SIDE_THREADS:-6}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 PART_RESULTS=build/partition/results/asap7/bmod_partition/base
 TOP_RESULTS=build/top/results/asap7/tandil_bmod/base
 TOP_A0=build/eco/top/results/asap7/tandil_bmod/a0
+PART_B0=build/b0/partition/results/asap7/bmod_partition/b0
+TOP_B0=build/b0/top/results/asap7/tandil_bmod/b0
 rm -rf "$STEPS"
 mkdir -p "$STEPS"
 
@@ -57,6 +61,9 @@ partition_lane() {
   mark partition_b0
   step partition_b0_signoff signoff run signoff/bmod_partition_b0.toml -j "$SIDE_THREADS" $SIGNOFF_FLAGS
   mark partition_b0_signoff
+  step partition_b0_scan python3 scripts/check_scan.py "$PART_B0/7_b0.v" build/check_scan/partition_b0
+  step partition_b0_targets openroad -python -exit -no_splash scripts/check_targets.py --level partition \
+    --odb "$PART_B0/7_b0.odb"
 }
 partition_lane &
 partition_pid=$!
@@ -69,31 +76,55 @@ step top_routed_parasitics signoff run signoff/tandil_bmod.toml --only parasitic
   -D layout="$TOP_RESULTS/6_final" --out "$OUT/top_routed"
 step top_eco make eco-top NUM_CORES="$THREADS"
 await partition_signoff "$partition_pid"
-step top_signoff signoff run signoff/tandil_bmod.toml -j "$THREADS" $SIGNOFF_FLAGS --out "$OUT/top"
-
-# The top's B0 ECO starts from the A0 database with the A0 run's parasitics and the partition's
-# B0 views; flat timing and the top's own checks go alongside it.
-top_checks() {
-  flat() {
-    step "flat_$1_$2" python3 scripts/flat_timing.py --corner "$1" --mode "$2" --threads 2 \
-      --top-netlist "$OUT/top/layout/final.v" --top-spef "$OUT/top/parasitics/$1.spef" \
-      --partition-netlist "$OUT/partition/layout/final.v" --partition-spef "$OUT/partition/parasitics/$1.spef"
-  }
-  for mode in func shift; do
-    flat SS "$mode"
-    flat FF "$mode"
-  done
-  step top_scan python3 scripts/check_scan.py --level top "$TOP_A0/7_eco.v" "$PART_RESULTS/6_final.v" \
-    build/check_scan/top
-  step top_targets openroad -python -exit -no_splash scripts/check_targets.py --level top
-  step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top --threads 2
+top_signoff() {
+  step top_signoff signoff run signoff/tandil_bmod.toml -j "$TOP_SIDE_THREADS" $SIGNOFF_FLAGS --out "$OUT/top"
+  mark top_signoff
 }
-top_checks &
-checks_pid=$!
+top_signoff &
+top_pid=$!
+
+# The top's B0 ECO starts from the A0 database with the A0 run's parasitics, which that run
+# writes in its first minutes, and with the partition's B0 views.
+spefs=$OUT/top/parasitics
+sleep 60
+until [ -s "$spefs/SS.spef" ] && [ -s "$spefs/TT.spef" ] && [ -s "$spefs/FF.spef" ]; do sleep 20; done
+sizes=""
+while [ "$sizes" != "$(stat -c %s "$spefs"/*.spef)" ]; do sizes=$(stat -c %s "$spefs"/*.spef); sleep 60; done
 await partition_b0 "$partition_pid"
-step top_b0 make b0-top NUM_CORES="$THREADS"
-step top_b0_signoff signoff run signoff/tandil_bmod_b0.toml -j "$THREADS" $SIGNOFF_FLAGS
-wait "$partition_pid" "$checks_pid"
+step top_b0 make b0-top NUM_CORES="$TOP_SIDE_THREADS"
+await partition_b0_signoff "$partition_pid"
+step top_b0_signoff signoff run signoff/tandil_bmod_b0.toml -j "$TOP_SIDE_THREADS" $SIGNOFF_FLAGS
+wait "$top_pid"
+
+# OWN CHECKS
+# Flat timing of each revision with both netlists and every SPEF as the sign-off runs wrote them,
+# then the scan and target checks on each revision's netlist and database.
+flat() {
+  local revision=$1 corner=$2 mode=$3 top=$4 partition=$5 sdc=$6
+  step "flat_${revision}_${corner}_${mode}" python3 scripts/flat_timing.py --corner "$corner" --mode "$mode" \
+    --threads 2 --top-netlist "$top/layout/final.v" --top-spef "$top/parasitics/$corner.spef" \
+    --partition-netlist "$partition/layout/final.v" --partition-spef "$partition/parasitics/$corner.spef" \
+    --top-sdc "flow/top/tandil_bmod_${sdc}${mode}.sdc" --partition-sdc "flow/partition/bmod_partition_${sdc}${mode}.sdc" \
+    --out "build/flat/$revision/${corner}_${mode}"
+}
+for mode in func shift; do
+  flat a0 SS "$mode" "$OUT/top" "$OUT/partition" "" &
+  slow=$!
+  flat a0 FF "$mode" "$OUT/top" "$OUT/partition" ""
+  wait "$slow"
+  flat b0 SS "$mode" "$OUT/tandil_bmod_b0" "$OUT/bmod_partition_b0" b0_ &
+  slow=$!
+  flat b0 FF "$mode" "$OUT/tandil_bmod_b0" "$OUT/bmod_partition_b0" b0_
+  wait "$slow"
+done
+step top_scan python3 scripts/check_scan.py --level top "$TOP_A0/7_eco.v" "$PART_RESULTS/6_final.v" \
+  build/check_scan/top
+step top_b0_scan python3 scripts/check_scan.py --level top "$TOP_B0/7_b0.v" "$PART_B0/7_b0.v" \
+  build/check_scan/top_b0
+step top_targets openroad -python -exit -no_splash scripts/check_targets.py --level top
+step top_b0_targets openroad -python -exit -no_splash scripts/check_targets.py --level top --odb "$TOP_B0/7_b0.odb"
+step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top --threads 2
+wait "$partition_pid"
 
 # RECORDS
 # The generated files that describe the result (baseline, ECO reports, pin orders). git diff
