@@ -137,32 +137,30 @@ In the die ``u_part2`` (MY) reverses this order west to east, and ``u_part3`` (M
 Figures by revision
 -------------------
 
-The B0 column holds what the first B0 round on p12 recorded under ``bmod_partition_b0``. The ECO has since been changed to mend the pins that the extraction puts over the slew limit less 3%, so every B0 figure will come again from the B0 sign-off run of ``make signoff``. A figure that no record holds is marked "not yet run".
+A0 is p12, which ``make signoff`` rebuilt byte for byte (t16). B0 is p13, the B0 ECO on it, judged by ``bmod_partition_b0`` in the same run.
 
-=========================================  ========================  ==========================
-figure                                     A0 (p12)                  B0 (``bmod_partition_b0``)
-=========================================  ========================  ==========================
-setup at SS                                +8.0 ps                   +8.8 ps
-hold (5 ps A0, 10 ps B0 uncertainty)       +7.0 ps                   +3.6 ps
-worst max transition at SS (150 / 110 ps)  118.5 ps, passes          118.5 ps on 6 pins, open
-cells added or resized (at most 926)       n/a                       252 (0.82%)
-cells moved (at most 308)                  n/a                       not yet run
-IR drop VDD / VSS (1.0%)                   0.44% / 0.43%             not yet run
-port-register latency FF / TT / SS         130.6 / 157.4 / 204.0 ps  not yet run
-port-register skew                         8.1 ps                    not yet run
-clock-pin slew at TT                       32.2 ps                   not yet run
-SRAM-input hold FF / SS                    +45.8 / +130.6 ps         not yet run
-SLVT share (at most 28%)                   1.2%                      not yet run
-power at TT                                40.68 mW                  40.70 mW
-cell area                                  4,407.5 um2               4,430.1 um2
-scan shift simulation                      passes                    not yet run
-flat timing with the top                   passes with t15           not yet run
-=========================================  ========================  ==========================
+=========================================  ===========================  =============================
+figure                                     A0 (p12)                     B0 (p13)
+=========================================  ===========================  =============================
+setup at SS / TT / FF (func)               +8.0 / +169.5 / +217.5 ps    +9.1 / +168.2 / +217.4 ps
+hold (5 ps A0, 10 ps B0 uncertainty)       +7.0 ps                      +3.6 ps at FF, +10.4 ps at SS
+worst max transition at SS (150 / 110 ps)  118.5 ps                     106.1 ps
+cells added or resized (at most 926)       n/a                          262 (0.85%)
+cells moved (at most 308)                  n/a                          21
+IR drop VDD / VSS (1.0%)                   0.44% / 0.43%                0.44% / 0.43%
+port-register latency FF / TT / SS         130.6 / 157.4 / 204.0 ps     130.7 / 157.5 / 204.1 ps
+port-register skew                         8.1 ps                       8.6 ps
+clock-pin slew at TT                       32.2 ps                      32.0 ps
+SLVT share (at most 28%)                   1.2%                         1.38%
+power at TT                                40.68 mW                     40.70 mW
+cell area                                  4,407.5 um2                  4,430.5 um2
+scan shift simulation                      passes                       passes
+=========================================  ===========================  =============================
+
+The B0 views' port-register latencies come from ``build/b0/partition/abstract``, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p13's database and netlist. Flat timing of the B0 top with p13 is in the top's note.
 
 Open items
 ----------
 
-- B0 max transition (``signoff/pending``). In the first B0 round six pins read 118.5 ps at SS in both modes against 110 ps, the ``cfg_rdata`` output ports [3], [4], [5], [6] and [13], whose BUFx2 port buffers the repair left as they were, and ``_29519_/A1``. At TT ``_29519_/A1`` reads 110.5 ps, a corner that the B0 ECO does not load. The ECO's extracted-slew mend is meant for these pins and has not been run yet.
-- Apart from slew, the first B0 round passes frozen, goals, slack, DRC, LVS and equivalence (the README, Status).
-- The B0 views, and the top's B0 ECO that reads them, wait for the B0 round to pass.
-- ``make signoff`` has not yet been run end to end from a clean checkout. p12 comes from stage-by-stage builds, so the partition is not yet signed off in the project's sense.
+- The B0 goal of at least A0's setup slack in every mode and corner (``signoff/pending``). p13 misses it at TT and FF by 0.1 to 1.3 ps. The worst TT path is the ``cfg_valid`` port path, which the ECO left as it was. Its reference clock arrival came 1.4 ps later once the nets rerouted beside the tree were extracted again. This is one attempt so far, and the B0 release run fails on it.
+- The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.
