@@ -115,6 +115,12 @@ $(B0_PART)/abstract.done: $(B0_PART)/abstract.key
 
 # B0 TOP
 # The top reads the partition's B0 views and takes the partition's B0 layout into its GDS.
+# Its ECO takes two rounds. The first repairs hold and transition on the A0 run's parasitics, as
+# the partition's one round does; at the top that left setup at -10.4 ps at SS, on a rotator path
+# through two of its transition buffers, and 11 pins over 110 ps on nets that it had buffered on
+# placement estimates (t17). The second starts from the first's database with the first's own
+# extraction, so that its setup repair and its extracted-slew mend see the routed wires of the
+# first round's buffers.
 B0_TOP = build/b0/top
 B0_TOP_RESULTS = $(B0_TOP)/results/asap7/tandil_bmod/b0
 B0_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(B0_TOP) FLOW_VARIANT=b0 \
@@ -128,10 +134,15 @@ $(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
 	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
-	rm -f $(B0_TOP_RESULTS)/7_b0.*
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
+	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.*
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_1 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' \
-	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
+	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_1
+	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
+	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
+	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' \
+	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log

@@ -13,13 +13,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The sign-off SPEFs cover every net of the start database. Nets that the repair adds or splits
-# are estimated from placement until the route.
+# are estimated from placement until the route. A later round reads the one SPEF that the round
+# before it extracted, for every corner, as that round's own figures do.
 set spef_corners {slow SS fast FF}
 set parasitics ""
 if { [info exists ::env(BMOD_ECO_SPEF)] } {
   set parasitics $::env(BMOD_ECO_SPEF)
 }
-if { $parasitics ne "" && [file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef] } {
+if { [string match *.spef $parasitics] } {
+  if { ![file exists $parasitics] } {
+    error "eco: no SPEF $parasitics"
+  }
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $parasitics
+  }
+} elseif { $parasitics ne "" && [file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef] } {
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $parasitics/[dict get $spef_corners $corner].spef
   }
