@@ -74,7 +74,14 @@ $(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
 	cp $< $@
 
 # B0 PARTITION
-# B0 repairs hold and transition on the A0 database, and leaves setup as it stands.
+# B0 repairs hold and transition on the A0 database, and leaves setup as it stands. In that one
+# round the partition lost 0.1 to 1.3 ps of setup at TT and FF against its A0 run (p13): its
+# worst TT paths come from ports, whose reference, the registers' mean clock arrival, moved 1.4 ps
+# later with the rerouted nets beside the tree. A second round on the first's database and
+# extraction loads the typical corner as well, repairs nothing, and raises each mode and corner to
+# the A0 run's slack (the goals of the B0 configuration) plus a margin by threshold swaps alone,
+# which keep every wire.
+B0_FLOOR_SETTINGS = BMOD_ECO_FLOOR_MARGIN=2
 B0_PART = build/b0/partition
 B0_PART_RESULTS = $(B0_PART)/results/asap7/bmod_partition/b0
 B0_PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(B0_PART) FLOW_VARIANT=b0 \
@@ -85,13 +92,19 @@ b0-abstract-partition: $(B0_PART)/abstract.done
 
 $(B0_PART)/b0.key: FORCE
 	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
-	  $(B0_PART_B0_SDCS) flow/partition/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS)"
+	  $(B0_PART_B0_SDCS) flow/partition/config.mk signoff/bmod_partition_b0.toml $(SETTINGS) \
+	  "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
 
 $(B0_PART)/b0.done: $(B0_PART)/b0.key
-	rm -f $(B0_PART_RESULTS)/7_b0.*
-	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
+	rm -f $(B0_PART_RESULTS)/7_b0.* $(B0_PART_RESULTS)/7_b0_1.*
+	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_1 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' \
-	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
+	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0_1
+	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0_1.log
+	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS) \
+	  CORNERS='slow typical fast' BMOD_ECO_START=$(B0_PART_RESULTS)/7_b0_1.odb \
+	  BMOD_ECO_SPEF=$(B0_PART_RESULTS)/7_b0_1.spef BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' BMOD_ECO_REPAIR=none \
+	  BMOD_ECO_SETUP_FLOORS=signoff/bmod_partition_b0.toml BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_PART_ORFS) do-gds
 	cp $(B0_PART_RESULTS)/6_final.gds $(B0_PART_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0.log
@@ -120,7 +133,9 @@ $(B0_PART)/abstract.done: $(B0_PART)/abstract.key
 # through two of its transition buffers, and 11 pins over 110 ps on nets that it had buffered on
 # placement estimates (t17). The second starts from the first's database with the first's own
 # extraction, so that its setup repair and its extracted-slew mend see the routed wires of the
-# first round's buffers.
+# first round's buffers, and it raises each mode and corner to the A0 run's setup slack by
+# threshold swaps, as the partition's second round does (the top loads no typical corner, so its
+# TT goal is judged only by the sign-off run).
 B0_TOP = build/b0/top
 B0_TOP_RESULTS = $(B0_TOP)/results/asap7/tandil_bmod/b0
 B0_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(B0_TOP) FLOW_VARIANT=b0 \
@@ -131,7 +146,8 @@ b0-top: $(B0_TOP)/b0.done
 
 $(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
 	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
-	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS)"
+	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk signoff/tandil_bmod_b0.toml \
+	  $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.*
@@ -141,8 +157,8 @@ $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
 	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
-	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' \
-	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
+	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) \
+	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log

@@ -15,7 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The sign-off SPEFs cover every net of the start database. Nets that the repair adds or splits
 # are estimated from placement until the route. A later round reads the one SPEF that the round
 # before it extracted, for every corner, as that round's own figures do.
-set spef_corners {slow SS fast FF}
+set spef_corners {slow SS typical TT fast FF}
 set parasitics ""
 if { [info exists ::env(BMOD_ECO_SPEF)] } {
   set parasitics $::env(BMOD_ECO_SPEF)
@@ -433,6 +433,147 @@ if { $extracted_margin ne "" } {
   mend_extracted_slew $extracted_slew $clock_nets $clock_cells $mend_min_slack
 }
 
+# SETUP FLOORS
+# A B0 configuration holds each mode and corner to the setup slack of the A0 sign-off run (its
+# goals setup_slack_MODE_CORNER_ns). While the worst slack at a corner lies under its floor plus
+# the margin, the data cells of the worst path at that corner take the next faster threshold
+# voltage (RVT to LVT, LVT to SLVT), path by path. A threshold swap keeps the cell's footprint and
+# pins, so its wires stay (REROUTE below), and the gain holds on the routed design. A path whose
+# swap takes hold below the start of this step or the hold margin is swapped back, and the step
+# ends there. The modes are timed as the sign-off run times them, with their case analysis.
+proc setup_floors { config } {
+  set floors [dict create]
+  set figure ""
+  set file [open $config]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^figure = "setup_slack_([a-z]+)_(SS|TT|FF)_ns"} $line -> mode corner] } {
+      set figure [list $mode $corner]
+    } elseif { $figure ne "" && [regexp {^min = ([-0-9.eE]+)\s*$} $line -> value] } {
+      dict set floors {*}$figure [expr {$value * 1000.0}]
+      set figure ""
+    } elseif { $figure ne "" && [regexp {^\[} $line] } {
+      error "eco: $config: the goal on setup_slack_[join $figure _]_ns has no min"
+    }
+  }
+  close $file
+  if { [dict size $floors] == 0 } {
+    error "eco: $config has no setup_slack goal"
+  }
+  return $floors
+}
+
+proc faster_master { master } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $master] } {
+      set name [string range $master 0 end-[string length $from]]$to
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          return ""
+        }
+      }
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return ""
+}
+
+proc worst_slack { check corner } {
+  set path [lindex [find_timing_paths -sort_by_slack -path_delay $check -corner $corner] 0]
+  if { [llength $path] == 0 } {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [worst_slack min $corner])}]
+  }
+  return $worst
+}
+
+proc raise_setup_floors { floors sdcs modes clock_cells margin hold_margin max_paths } {
+  set block [ord::get_db_block]
+  set corner_names {slow SS typical TT fast FF}
+  set swapped [dict create]
+  dict for {mode by_corner} $floors {
+    dict for {label floor} $by_corner {
+      if { [lsearch -exact $::env(CORNERS) [dict get {SS slow TT typical FF fast} $label]] < 0 } {
+        puts "eco: the $label corner is not loaded, so the $mode floor there is not raised here"
+      }
+    }
+  }
+  foreach sdc $sdcs mode $modes {
+    read_mode $sdc
+    foreach corner $::env(CORNERS) {
+      set label [dict get $corner_names $corner]
+      if { ![dict exists $floors $mode $label] } {
+        continue
+      }
+      set goal [expr {[dict get $floors $mode $label] + $margin}]
+      set hold_floor [expr {min([worst_hold], $hold_margin)}]
+      for { set n 0 } { $n < $max_paths } { incr n } {
+        set path [lindex [find_timing_paths -sort_by_slack -path_delay max -corner $corner] 0]
+        set slack [get_property $path slack]
+        if { $slack >= $goal } {
+          break
+        }
+        set changes {}
+        foreach point [get_property $path points] {
+          set name [get_full_name [get_property $point pin]]
+          if { [string first / $name] < 0 } {
+            continue
+          }
+          set iterm [find_iterm_or_bterm $name]
+          if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] } {
+            continue
+          }
+          set master [$inst getMaster]
+          if { [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]] } {
+            continue
+          }
+          set faster [faster_master [$master getName]]
+          if { $faster eq "" || $faster eq "NULL" } {
+            continue
+          }
+          $inst swapMaster $faster
+          lappend changes [list $inst $master]
+        }
+        set after [worst_slack max $corner]
+        set hold [worst_hold]
+        if { [llength $changes] == 0 || $hold < $hold_floor } {
+          foreach change [lreverse $changes] {
+            lassign $change inst master
+            $inst swapMaster $master
+          }
+          puts "eco: $mode $label: [format %.1f $slack] ps, under [format %.1f $goal]; the worst path\
+            has [llength $changes] cells to swap[expr {[llength $changes] ? ", which would leave hold at [format %.1f $hold] ps" : ""}]; the step ends"
+          break
+        }
+        foreach change $changes {
+          dict set swapped [[lindex $change 0] getName] 1
+        }
+        puts "eco: $mode $label: worst path [format %.1f $slack] ps, [llength $changes] cells one threshold\
+          faster, worst now [format %.1f $after] ps (goal [format %.1f $goal], hold [format %.1f $hold] ps)"
+      }
+      puts [format "figure floor_%s_%s %.1f" $mode $label [worst_slack max $corner]]
+    }
+  }
+  puts "figure floor_swapped [dict size $swapped]"
+  return $swapped
+}
+
+set floor_swapped [dict create]
+if { [env_var_exists_and_non_empty BMOD_ECO_SETUP_FLOORS] } {
+  set floor_swapped [raise_setup_floors [setup_floors $::env(BMOD_ECO_SETUP_FLOORS)] $sdcs $modes \
+    $clock_cells $::env(BMOD_ECO_FLOOR_MARGIN) $::env(BMOD_ECO_HOLD_MARGIN) 100]
+}
+
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked for the placer.
 set added {}
@@ -503,9 +644,33 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell loses its wires and is routed again, except on the
+# cells that SETUP FLOORS swapped to a faster threshold and that stayed in place: the kit's three
+# threshold libraries give each cell the same footprint and pins, and differ only in the implant
+# layers.
+proc threshold_twin { a b } {
+  regsub {_ASAP7_75t_(R|L|SL)$} $a "" base_a
+  regsub {_ASAP7_75t_(R|L|SL)$} $b "" base_b
+  return [expr {$a ne $base_a && $b ne $base_b && $base_a eq $base_b}]
+}
+set moved_names [dict create]
+foreach inst $moved {
+  dict set moved_names [$inst getName] 1
+}
+set swapped_in_place 0
+set reroute_cells $moved
+foreach inst $changed {
+  set name [$inst getName]
+  if { [dict exists $floor_swapped $name] && ![dict exists $moved_names $name]
+       && [threshold_twin [lindex [dict get $start $name] 0] [[$inst getMaster] getName]] } {
+    incr swapped_in_place
+  } else {
+    lappend reroute_cells $inst
+  }
+}
+puts "figure threshold_swaps_in_place $swapped_in_place"
 set rerouted [dict create]
-foreach inst [concat $changed $moved] {
+foreach inst $reroute_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net isSpecial] } {
@@ -518,9 +683,9 @@ foreach inst [concat $changed $moved] {
   }
 }
 
-# A round that changed nothing keeps its routing as it was.
+# A round that left every net as it was keeps its routing.
 if { [dict size $rerouted] == 0 } {
-  puts "eco: no cell changed, the routing is kept"
+  puts "eco: no net lost its wires, so the routing is kept"
 } else {
   dict for {name net} $rerouted {
     set wire [$net getWire]
