@@ -134,8 +134,12 @@ $(B0_PART)/abstract.done: $(B0_PART)/abstract.key
 # placement estimates (t17). The second starts from the first's database with the first's own
 # extraction, so that its setup repair and its extracted-slew mend see the routed wires of the
 # first round's buffers, and it raises each mode and corner to the A0 run's setup slack by
-# threshold swaps, as the partition's second round does (the top loads no typical corner, so its
-# TT goal is judged only by the sign-off run).
+# threshold swaps, as the partition's second round does. The top's flow loads no typical corner,
+# so the second round is given one: the kit's TT cells, the SRAMs' one view and the partition's
+# typical view, which ORFS's make expands.
+B0_TOP_TYPICAL = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) \
+  $$(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $$(SRAM_VIEWS)/lib/NLDM/fakeram7_256x32.lib \
+  $$(BMOD_PARTITION_VIEWS)/bmod_partition_typical.lib'
 B0_TOP = build/b0/top
 B0_TOP_RESULTS = $(B0_TOP)/results/asap7/tandil_bmod/b0
 B0_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(B0_TOP) FLOW_VARIANT=b0 \
@@ -147,7 +151,7 @@ b0-top: $(B0_TOP)/b0.done
 $(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
 	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
 	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk signoff/tandil_bmod_b0.toml \
-	  $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
+	  eco/eco.mk $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.*
@@ -157,7 +161,7 @@ $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
 	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
-	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) \
+	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) $(B0_TOP_TYPICAL) \
 	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
