@@ -3,7 +3,7 @@ Integration of the modulator partition
 
 ``bmod_partition`` is the hardened modulator of tandil-bmod. The die places it four times, and each instance shapes and tunes four carriers on ``clk`` alone. Every port is a register at its pin, and all 260 signal pins lie on one edge on M5. The partition routes M1 to M5, so M6 and above are the top's, apart from the top's power via stacks that land on the partition's M5 supply pins.
 
-A0 is the routed partition signed off in run p12. B0 is a scripted ECO on p12's routed database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen. Its figures come from the B0 sign-off run ``bmod_partition_b0``.
+A0 is the routed partition signed off in run p12. B0 is a scripted ECO on p12's routed database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen. Its figures come from the B0 sign-off run ``bmod_partition_b0`` on p14.
 
 The instances sit as follows in t15's database (orientations as in the specification, Placement):
 
@@ -19,7 +19,7 @@ u_part3   MX           north           1.08, 12.00
 Views and corners
 -----------------
 
-``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``eco/eco.mk``.
+``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. t18 wrote the partition's part of it for both revisions (32 files), with ``make handoff HANDOFF_LEVELS=partition B0_PART_RUN=build/signoff/p14_release``, since the B0 release run that passed was made with its own output folder (p14). The top's part waits for the top's B0. The recipe is the ``handoff`` target of ``eco/eco.mk``.
 
 ===================================  ======================================  ==============================================
 hand-off file                        A0 source                               B0 source
@@ -137,30 +137,31 @@ In the die ``u_part2`` (MY) reverses this order west to east, and ``u_part3`` (M
 Figures by revision
 -------------------
 
-A0 is p12, which ``make signoff`` rebuilt byte for byte (t16). B0 is p13, the B0 ECO on it, judged by ``bmod_partition_b0`` in the same run.
+A0 is p12, which ``make signoff`` rebuilt byte for byte (t16, t18). B0 is p14, the two-round B0 ECO on it (``make b0-partition``), built in t18 and judged by ``bmod_partition_b0``. p13, its first round alone, is kept for comparison.
 
-=========================================  ===========================  =============================
-figure                                     A0 (p12)                     B0 (p13)
-=========================================  ===========================  =============================
-setup at SS / TT / FF (func)               +8.0 / +169.5 / +217.5 ps    +9.1 / +168.2 / +217.4 ps
-hold (5 ps A0, 10 ps B0 uncertainty)       +7.0 ps                      +3.6 ps at FF, +10.4 ps at SS
-worst max transition at SS (150 / 110 ps)  118.5 ps                     106.1 ps
-cells added or resized (at most 926)       n/a                          262 (0.85%)
-cells moved (at most 308)                  n/a                          21
-IR drop VDD / VSS (1.0%)                   0.44% / 0.43%                0.44% / 0.43%
-port-register latency FF / TT / SS         130.6 / 157.4 / 204.0 ps     130.7 / 157.5 / 204.1 ps
-port-register skew                         8.1 ps                       8.6 ps
-clock-pin slew at TT                       32.2 ps                      32.0 ps
-SLVT share (at most 28%)                   1.2%                         1.38%
-power at TT                                40.68 mW                     40.70 mW
-cell area                                  4,407.5 um2                  4,430.5 um2
-scan shift simulation                      passes                       passes
-=========================================  ===========================  =============================
+=========================================  ===========================  =============================  ==============================
+figure                                     A0 (p12, t18)                B0 first round alone (p13)     B0 (p14)
+=========================================  ===========================  =============================  ==============================
+setup at SS / TT / FF (func)               +8.0 / +169.5 / +217.5 ps    +9.1 / +168.2 / +217.4 ps      +19.7 / +188.1 / +231.2 ps
+setup at SS / TT / FF (shift)              +6681.7 / +6768.3 / +6816.3  +6681.8 / +6767.0 / +6816.2    +6706.8 / +6786.9 / +6830.0
+hold (5 ps A0, 10 ps B0 uncertainty)       +7.0 ps                      +3.6 ps at FF, +10.4 ps at SS  +3.6 ps at FF, +10.4 ps at SS
+worst max transition at SS (150 / 110 ps)  118.5 ps                     106.1 ps                       106.1 ps
+cells added or resized (at most 926)       n/a                          262 (0.85%)                    285 (0.92%)
+cells moved (at most 308)                  n/a                          21                             21
+IR drop VDD / VSS (1.0%)                   0.44% / 0.43%                0.44% / 0.43%                  0.44% / 0.43%
+port-register latency FF / TT / SS         130.6 / 157.4 / 204.0 ps     130.7 / 157.5 / 204.1 ps       130.7 / 157.5 / 204.1 ps
+port-register skew at SS                   8.1 ps                       8.6 ps                         8.3 ps
+clock-pin slew at TT                       32.2 ps                      32.0 ps                        32.0 ps
+SLVT share (at most 28%)                   1.22%                        1.38%                          1.45%
+power at TT                                40.68 mW                     40.70 mW                       40.70 mW
+cell area                                  4,407.5 um2                  4,430.5 um2                    4,430.5 um2
+scan shift simulation                      passes                       passes                         passes
+=========================================  ===========================  =============================  ==============================
 
-The B0 views' port-register latencies come from ``build/b0/partition/abstract``, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p13's database and netlist. Flat timing of the B0 top with p13 is in the top's note.
+The B0 views' port-register latencies come from ``build/b0/partition/abstract`` in t18, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p14's database and netlist (steps of t18). Flat timing of the B0 top has been run only with p13 (t17), and is in the top's note.
 
 Open items
 ----------
 
-- The B0 goal of at least A0's setup slack in every mode and corner (``signoff/pending``). p13 misses it at TT and FF by 0.1 to 1.3 ps. The worst TT path is the ``cfg_valid`` port path, which the ECO left as it was. Its reference clock arrival came 1.4 ps later once the nets rerouted beside the tree were extracted again. This is one attempt so far, and the B0 release run fails on it.
+- The top's B0 has not been built on p14's views; its second attempt waits for a run (the top's note).
 - The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.

@@ -3,7 +3,7 @@ Integration of the top level
 
 ``tandil_bmod`` is the die of tandil-bmod. Its L outline has a bounding box of 416.88 x 265.92 um in t15, with the DAC interface in the southeast notch. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
 
-A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures will come from the B0 sign-off run ``tandil_bmod_b0``, which has not been run.
+A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t17, the first run of the top's B0 ECO.
 
 Views and corners
 -----------------
@@ -128,31 +128,28 @@ The list is the layout as built. The specification, Pins, still places the strob
 Figures by revision
 -------------------
 
-The top's B0 ECO has not been run, so no B0 figure exists yet. Its bounds are counted on the 41,723 instances of the A0 database.
+A0 is t15's database after its closure ECO, which ``make signoff`` rebuilt byte for byte (t16; t18 rebuilt the routed database before the closure ECO byte for byte as well). B0 is t17, whose sign-off run stopped with its machine after its slack and electrical checks had failed, so the figures that the run had not yet written are not known. Its bounds are counted on the 41,723 instances of the A0 database.
 
-=========================================  ============================  =======================
-figure                                     A0 (t15)                      B0 (``tandil_bmod_b0``)
-=========================================  ============================  =======================
-setup at SS                                +1.9 ps                       not yet run
-hold at SS / FF (5 ps A0, 10 ps B0)        +4.5 / +3.0 ps                not yet run
-worst max transition at SS (150 / 110 ps)  134.7 ps, a data pin          not yet run
-cells added or resized (B0 at most 1,251)  236 added by the closure ECO  not yet run
-cells moved (B0 at most 417)               none                          not yet run
+=========================================  ============================  ==================================
+figure                                     A0 (t15, t16)                 B0 (t17)
+=========================================  ============================  ==================================
+setup at SS                                +1.9 ps                       -10.4 ps (rotator multiplier path)
+hold at SS / FF (5 ps A0, 10 ps B0)        +4.5 / +3.0 ps                +2.6 / +3.1 ps (the ECO's own)
+worst max transition at SS (150 / 110 ps)  134.7 ps, a data pin          138.1 ps, 11 pins over 110 ps
+cells added or resized (B0 at most 1,251)  236 added by the closure ECO  603 (1.45%)
+cells moved (B0 at most 417)               none                          15
 B0 delta on the first clock-tree database  1.17% (limit 1.5%)            n/a
-IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 not yet run
-port skew at SS, sign-off                  16.4 ps                       not yet run
-clock-pin slew at TT                       37.7 ps                       not yet run
-partition pins against their targets       +5 to +19 / -2 to -19 ps      not yet run
-flat timing, setup at SS / hold at FF      +1.9 / +3.0 ps                not yet run
-SLVT share (at most 28%)                   1.36%                         not yet run
-power at TT                                198.5 mW                      not yet run
-scan shift simulation                      passes, five chains           not yet run
-=========================================  ============================  =======================
+IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 not known (run stopped)
+port skew at SS, sign-off                  16.4 ps                       not known (run stopped)
+clock-pin slew at TT                       37.7 ps                       not known (run stopped)
+flat timing, setup at SS / hold at SS      +1.9 / +4.5 ps                -10.4 / +2.6 ps
+SLVT share (at most 28%)                   1.36%                         1.52%
+power at TT                                198.5 mW                      not known (run stopped)
+scan shift simulation                      passes, five chains           passes, five chains
+=========================================  ============================  ==================================
 
 Open items
 ----------
 
-- The top's B0 ECO (``make b0-top``) waits for the partition's B0 views, which wait for the partition's B0 round to meet 110 ps (``signoff/pending`` and the partition's integration note).
-- t15's clock-tree database carries two tree nets at 111.0 and 112.5 ps (``scripts/check_b0_delta.py``) into the B0 tree, which the B0 ECO keeps frozen (``signoff/pending``, ``tandil_bmod_b0:electrical:slew/func/SS``).
-- Flat timing, the scan check and the own checks have not been run on B0.
-- ``make signoff`` has not yet been run end to end from a clean checkout. t15 comes from stage-by-stage builds, so the die is not yet signed off in the project's sense.
+- B0 is not signed off (t17). Its round repairs slew and hold but not setup, and slew buffers on the rotator's multiplier path took it to -10.4 ps at SS. Eleven pins stay over 110 ps (up to 138.1 ps) on nets that the repair buffered on placement estimates and whose routed wire came out longer. ``make b0-top`` now adds a second round from the first round's database and extraction, with setup repair, the extracted-slew mend, and threshold-swap floors at A0's setup slack in every mode and corner, with the typical corner loaded (7e2305b to 34dcc60). It has not been run (``signoff/pending``).
+- The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.

@@ -27,3 +27,6 @@ t13,2026-12-21,top,GDS and part of sign-off (IR 1.14/1.27%; hold -39.0 ps at SS)
 t14,2026-12-21,top,stopped after global route (pins aimed at the fast corner alone; replaced by t15),,,,0,n/a,,,
 t15,2026-12-21,top,GDS after closure ECO and sign-off (SIGNOFF PASS),1.9,0.0,3.0,0,0,5833.8,41717,0.808
 p13,2026-12-21,partition,B0 ECO on p12 and B0 sign-off (SIGNOFF PASS with --release; setup goals added after it miss TT/FF by 0.1-1.3 ps),9.1,0.0,3.6,0,0,4430.5,31108,0.538
+t16,2026-12-21,both,make signoff from a clean checkout (A0 databases rebuilt byte for byte; both A0 release runs SIGNOFF PASS),1.9,0.0,3.0,0,0,5833.8,41717,0.808
+t17,2026-12-21,top,B0 ECO on t16 (one round; sign-off stopped with its machine after setup -10.4 ps and 11 pins over 110 ps),-10.4,,2.6,,,,,
+p14,2026-12-21,partition,B0 ECO in two rounds with setup floors and B0 sign-off (SIGNOFF PASS with --release),19.7,0.0,3.6,0,0,4430.5,31108,0.538
