@@ -30,3 +30,4 @@ p13,2026-12-21,partition,B0 ECO on p12 and B0 sign-off (SIGNOFF PASS with --rele
 t16,2026-12-21,both,make signoff from a clean checkout (A0 databases rebuilt byte for byte; both A0 release runs SIGNOFF PASS),1.9,0.0,3.0,0,0,5833.8,41717,0.808
 t17,2026-12-21,top,B0 ECO on t16 (one round; sign-off stopped with its machine after setup -10.4 ps and 11 pins over 110 ps),-10.4,,2.6,,,,,
 p14,2026-12-21,partition,B0 ECO in two rounds with setup floors and B0 sign-off (SIGNOFF PASS with --release),19.7,0.0,3.6,0,0,4430.5,31108,0.538
+t18,2026-12-21,both,make signoff from a clean checkout on a new machine (partition A0 and B0 release runs SIGNOFF PASS; top rebuilt byte for byte to GDS; closure ECO and later not finished),,,,,,,,

@@ -4,45 +4,74 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ![The top by unit after its closure ECO, run t15: router along the west spine, transform, polyphase and rotator under the spine, the hub's control and the plan SRAMs in the east strip, the four partitions in the L outline](runs/t15.png)
 
+## Release 1.0
+
+The release is at 3accca5: the code that built and signed off p14, and its record. Later commits add records and documents only. A0 is signed off at both levels, and so is the partition's B0; the top's B0 is not, and stays open in `signoff/pending`.
+
+`make signoff` has run twice from a clean checkout with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps: t16 on the first machine, and t18 on its successor after that machine and its build folder were replaced. Both rebuilt every A0 database byte for byte (partition a7fac416, top 0deced77 before its closure ECO; `doc/a0_baseline.csv`). In t18 the top's closure ECO and everything after it had not finished when this was written, so the top's A0 verdict stands on t16.
+
+| level | revision | sign-off run | verdict | record |
+|---|---|---|---|---|
+| partition | A0 | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks | p12; t16, t18 |
+| top | A0 | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks | t15; t16 |
+| partition | B0 | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks | p14, in t18 |
+| top | B0 | `signoff run signoff/tandil_bmod_b0.toml --record` | not signed off: the run stopped with its machine after its slack check (-10.4 ps at SS) and electrical check (11 pins over 110 ps) had failed | t17 |
+
+The top's B0 ECO now takes two rounds, the second with setup repair and an extracted-slew mend on the first round's own extraction, and threshold-swap floors at A0's setup slack (7e2305b to 34dcc60). It has not been run: t18's rebuild of both levels took this session.
+
 ## Targets and measured figures
 
-At A0 both levels give `SIGNOFF PASS` in whole runs: the partition (p12) and the top (t15 after its closure ECO), on builds of the flow at a444e50 with the configurations at 5d6b0bf, and flat timing across the hierarchy and every own check pass on the same builds. Those builds were made stage by stage this session, not by one `make signoff` from a clean checkout, so the design is not yet signed off in the project's sense; that run is the next step. B0 is open: the partition's B0 ECO passes every check but slew on six pins, and the top's B0 ECO has not been run. Figures are the sign-off runs' unless the last column names a script.
+Figures are the sign-off runs' unless the last column names a script. The A0 figures of t16 and t18 are p12's and t15's, since the databases are the same.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +1.9 ps (`u_sequencer.running` to `ctx_run`); flat +1.9 ps | p12, t15, `scripts/flat_timing.py` |
-| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +4.5 ps at SS, +3.0 ps at FF in both modes; flat +3.0 ps at FF | p12, t15, `scripts/flat_timing.py` |
-| SRAM-input hold (B1) | met at FF and SS | partition +45.8 ps at FF, +130.6 ps at SS; the plan SRAMs pass in the top's run | p12, t15 |
-| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.7 ps at SS with no clock pin over; B0: partition 118.5 ps on 6 pins (open) | p12, t15, B0 partition |
-| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps; top 37.7 ps on 5,027 pins | p12, t15 |
-| port budgets | stream 425 ps, strobe 470 ps, DAC 330 ps, AHB 2.0 ns | in the SDCs from the mean clock arrival; both levels pass | p12, t15 |
-| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps; top 16.4 ps at SS, 17.7 ps at TT, 17.3 ps at FF | p12, t15 |
-| partition port registers against the top's | within 30 ps | +1.6 to +23.1 ps (u_part2 at SS) | t15 with p12, `scripts/flat_timing.py` |
-| SLVT share | at most 28% | partition 1.2%, top 1.4% | p12, t15, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area per level | partition 3.5%, top 3.3% before the ECO's 230 | p12, t15, `scripts/check_targets.py` |
-| partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 die | p12, `scripts/check_targets.py` |
+| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +1.9 ps (`u_sequencer.running` to `ctx_run`); flat +1.9 ps | p12, t16, `scripts/flat_timing.py` |
+| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +4.5 ps at SS, +3.0 ps at FF in both modes; flat +4.5 ps at SS, +3.0 ps at FF | p12, t16, `scripts/flat_timing.py` |
+| hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +2.6 ps at SS, +3.1 ps at FF | p14, t17 |
+| setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top -10.4 ps at SS (open) | p14, t17, `eco/reports/` |
+| B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 285 (0.92%) and 21; top 603 (1.45%) and 15 | p14, t17 |
+| SRAM-input hold (B1) | met at FF and SS | partition +45.8 ps at FF, +130.6 ps at SS; the plan SRAMs pass in the top's run | p12, t16 |
+| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.7 ps at SS with no clock pin over; B0: partition 106.1 ps, top 138.1 ps on 11 pins (open) | p12, t16, p14, t17 |
+| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps (B0 32.0 ps); top 37.7 ps on 5,027 pins | p12, p14, t16 |
+| port budgets | stream 425 ps, strobe 470 ps, DAC 330 ps, AHB 2.0 ns | in the SDCs from the mean clock arrival; both levels pass | p12, t16 |
+| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps (B0 8.3 ps); top 16.4 ps at SS, 17.7 ps at TT, 17.3 ps at FF | p12, p14, t16 |
+| partition port registers against the top's | within 30 ps | at most 23.1 ps (`u_part2`, SS) and 16.4 ps (FF) | t16, `scripts/flat_timing.py` |
+| SLVT share | at most 28% | A0: partition 1.22%, top 1.4%; B0: partition 1.45%, top 1.52% | t18, t16, p14, t17, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.3% before the ECO's 230 (B0 3.64%) | t18, t15, p14, t17, `scripts/check_targets.py` |
+| partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 die | p12, t18, `scripts/check_targets.py` |
 | top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, `scripts/check_targets.py` |
-| B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.17% | p11, t15, `scripts/check_b0_delta.py` |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points; top 1.14% VDD, 1.27% VSS from the bumps | p12, t15 |
-| symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t15 |
-| DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t15 |
-| partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12 |
-| top's own size | about 20,000 cells (corrected to 34,400) | 34,583 after synthesis | t15 |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | p12, t15 |
-| coverage | 90% of lines and branches | passes at both levels | p12, t15 |
+| B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.17% | t18, t16, `scripts/check_b0_delta.py` |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps | p12, p14, t16 |
+| symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t16, t18 |
+| DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t16, t18 |
+| partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12, t18 |
+| top's own size | about 20,000 cells (corrected to 34,400) | 34,583 after synthesis | t16 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | p12, t16 |
+| coverage | 90% of lines and branches | passes at both levels | p12, t16 |
 
 ## Status
 
 RTL is frozen at 23b3d09, with one later change that t12's equivalence report called for: the top's RTL wires the partitions' scan chains and their lockup latches (`rtl/tandil_bmod.sv`), so that synthesis and layout agree on every partition scan input. It changes no functional path (the equivalence and RTL checks compare with `scan_en` and `test_mode` low, and pass).
 
-The partition passes its whole run (p12), fed at the points where the top's via stacks land on its pins. The top (t15) passes its whole run on the closure ECO's layout (`make eco-top`): the ECO moved the clock port's two far loads behind a buffer at the pin and added 235 slew and hold buffers on the routed database. Each class that t12 left open was fixed at its cause:
+A0 passes at both levels. The top's closure ECO (`make eco-top`) moves the clock port's two far loads behind a buffer at the pin and adds 235 slew and hold buffers on the routed database. Each class that t12 had left open was fixed at its cause:
 
 - the power grid: an M8/M9 mesh with via stacks on every partition pin's midpoint, fed from the bump array (`flow/scripts/power_sources.py`), with cut pitches and pads that the deck accepts (`flow/scripts/top_pdn.tcl`);
 - the clock tree: a buffer at the clock pin, every attachment routed with repeaters along macro-free paths, long tree wires repaired, and each partition pin and port-register group aimed at both corners;
 - setup: the strobe pins and registers over the east strip beside the sequencer, so that its one-cycle loop stays local;
 - constraints and equivalence: the partition's views keep their scan arcs, the scan ports have their functional budgets, and the chains are wired in the RTL.
 
-Open: the B0 stepping. The partition's B0 ECO (`make b0-partition`) passes frozen, goals (0.82% changed), slack with 10 ps of hold uncertainty, DRC, LVS and equivalence, but six pins stay over B0's 110 ps (the `cfg_rdata` output ports at 118.5 ps, whose port buffers the repair leaves as they are), and the top's B0 ECO waits for it. They stand in `signoff/pending`. `make signoff` holds every step from the builds to B0; it was not run end to end in one go: its steps were run one by one on the same builds (run records p12 and t15).
+B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-partition`, `make b0-top`), with logic, clock tree, registers, SRAMs, pins and outline frozen. Its first round repairs slew and hold on the A0 run's extraction, and mends the pins that the extraction puts over 110 ps less 3% on nets that the repair left, since the repair judges slew on placement estimates. Its second round starts from the first round's database and extraction and raises every mode and corner to A0's setup slack plus 2 ps by swapping data cells of the worst paths one threshold faster, which keeps their footprint, pins and wires; at the top it also repairs setup and mends slew from that extraction. Each level's ECO report (`eco/reports/`) lists every instance added, resized and moved, and setup per mode and corner before and after.
+
+Open:
+
+- the top's B0 (t17): setup -10.4 ps at SS on a rotator path through the first round's transition buffers, and 11 pins at up to 138.1 ps on nets that it buffered on estimates. The two-round ECO that answers both is written and has not been run (`signoff/pending`).
+- the hand-off. `make handoff` gathers both levels and revisions, and needs the top's B0 database. t18 made the partition's part (`make handoff HANDOFF_LEVELS=partition B0_PART_RUN=build/signoff/p14_release`), and `doc/handoff_manifest.csv` lists its 32 files with sha256, size, sign-off run, verdict and commit; the top's part waits for its B0.
+- the release runs of the top's B0, which wait for it.
+- the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12).
+- the GDS files carry the stream writer's date, so their sha256 changes on every build while the databases' stays.
+- the partition's first B0 round gave p13's figures again in t18, but its database's sha256 (d5908e51) is not p13's (88d0e2b2); the cause was not looked for.
+
+`doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
 
 The bench (12 runs) passes bit-exactly against the reference model at both levels. Two of the partition's mutants survive, and the specification (Verification, Surviving mutants) says why neither changes a value that a zero-delay simulation can see. The project's own checks are:
 
@@ -51,10 +80,10 @@ The bench (12 runs) passes bit-exactly against the reference model at both level
 | `scripts/check_spectrum.py` | every carrier inside its own channel, none across the band edge | passes; in CI with a run that must fail |
 | `scripts/check_floorplan.py` | partition outline, utilization, keep-outs, pin edge and order, macro orientation, scan flops, routing layers | passes; in CI with a run that must fail |
 | `flow/scripts/ci_check.py` | SDC read warnings, unconstrained endpoints, macro placement, supplies | passes; in CI |
-| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on p12 and on t15's ECO netlist (five chains, 21,813 flops) |
+| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on p12, t15's ECO netlist (five chains, 21,813 flops), p14 and t17 |
 | `scripts/check_xprop.py` | no unknown control output after reset, DAC samples known (Icarus, synthesized netlists) | passes |
-| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on p12 and t15 |
-| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes |
+| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on p12, t15, p14 and t17 |
+| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes (t16); on t17 with p13 it fails at SS in func (-10.4 ps) |
 | `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.17%) |
 | `scripts/check_b0_sdc.py` | the B0 SDCs set 10 ps of hold uncertainty and 110 ps of transition (B3) | passes on all four |
 
