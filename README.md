@@ -17,7 +17,7 @@ The release is at 3accca5: the code that built and signed off p14, and its recor
 | partition | B0 | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks | p14, in t18 |
 | top | B0 | `signoff run signoff/tandil_bmod_b0.toml --record` | not signed off: the run stopped with its machine after its slack check (-10.4 ps at SS) and electrical check (11 pins over 110 ps) had failed | t17 |
 
-The top's B0 ECO now takes two rounds, the second with setup repair and an extracted-slew mend on the first round's own extraction, and threshold-swap floors at A0's setup slack (7e2305b to 34dcc60). It has not been run: t18's rebuild of both levels took this session.
+The top's B0 ECO now takes two rounds, the second with setup repair and an extracted-slew mend on the first round's own extraction, and threshold-swap floors at A0's setup slack (7e2305b to 34dcc60). It has not been run: t18, the rebuild of both levels on the replacement machine, had not reached it.
 
 ## Targets and measured figures
 
