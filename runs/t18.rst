@@ -36,7 +36,13 @@ Steps and times
    * - extraction of the routed top
      - pass
      - 3 min
-   * - top closure ECO, top A0 release run, top B0 ECO, flat timing and the top's own checks
+   * - top closure ECO
+     - pass, t15's database again (sha256 ba578c19)
+     - 51 min
+   * - top A0 release run
+     - 26 checks passed and none failed after 64 minutes; drc and the last checks were still running when this record was written
+     -
+   * - top B0 ECO, flat timing and the top's own checks
      - not finished when this record was written (below)
      -
 
@@ -68,4 +74,4 @@ The partition's own checks passed on A0 (scan, 4,202 flops in 4 chains; targets,
 What t18 did not reach
 ----------------------
 
-The top's closure ECO began at 15:43, 4 hours into the run, and its detailed route was still in its first iteration 40 minutes later, on a machine shared with the partition's B0 runs and a CI run. The top's A0 release run, its B0 ECO (the second attempt, in two rounds) and B0 run, flat timing of both revisions, the top's scan and target checks, the A0 baseline and the top's ECO report and hand-off come after it, and were not finished when this record was written. The top's A0 figures therefore stand on t16, whose databases t18 rebuilt byte for byte up to the closure ECO.
+The top's closure ECO began at 15:43, 4 hours into the run, on a machine shared with the partition's B0 runs and a CI run, and took 51 minutes. It gave t15's database again (ba578c19), so every A0 database of both levels is the A0 baseline's. The top's A0 release run had passed 26 checks and failed none when this record was written; its verdict is not part of it. The top's B0 ECO (the second attempt, in two rounds) and B0 run, flat timing of both revisions, the top's scan and target checks, the A0 baseline and the top's ECO report and hand-off come later, and were not finished. The top's A0 verdict therefore stands on t16.

@@ -8,7 +8,7 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 The release is at 3accca5: the code that built and signed off p14, and its record. Later commits add records and documents only. A0 is signed off at both levels, and so is the partition's B0; the top's B0 is not, and stays open in `signoff/pending`.
 
-`make signoff` has run twice from a clean checkout with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps: t16 on the first machine, and t18 on its successor after that machine and its build folder were replaced. Both rebuilt every A0 database byte for byte (partition a7fac416, top 0deced77 before its closure ECO; `doc/a0_baseline.csv`). In t18 the top's closure ECO and everything after it had not finished when this was written, so the top's A0 verdict stands on t16.
+`make signoff` has run twice from a clean checkout with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps: t16 on the first machine, and t18 on its successor after that machine and its build folder were replaced. Both rebuilt every A0 database byte for byte (partition a7fac416, top 0deced77 before its closure ECO; `doc/a0_baseline.csv`). In t18 the top's closure ECO gave t15's database again (ba578c19); the top's A0 release run had passed 26 checks and failed none, and had not ended, when this was written, so the top's A0 verdict stands on t16.
 
 | level | revision | sign-off run | verdict | record |
 |---|---|---|---|---|
