@@ -128,15 +128,21 @@ $(B0_PART)/abstract.done: $(B0_PART)/abstract.key
 
 # B0 TOP
 # The top reads the partition's B0 views and takes the partition's B0 layout into its GDS.
-# Its ECO takes two rounds. The first repairs hold and transition on the A0 run's parasitics, as
-# the partition's one round does; at the top that left setup at -10.4 ps at SS, on a rotator path
+# Its ECO takes three rounds. The first repairs hold and transition on the A0 run's parasitics, as
+# the partition's first round does; at the top that left setup at -10.4 ps at SS, on a rotator path
 # through two of its transition buffers, and 11 pins over 110 ps on nets that it had buffered on
 # placement estimates (t17). The second starts from the first's database with the first's own
 # extraction, so that its setup repair and its extracted-slew mend see the routed wires of the
-# first round's buffers, and it raises each mode and corner to the A0 run's setup slack by
-# threshold swaps, as the partition's second round does. The top's flow loads no typical corner,
-# so the second round is given one: the kit's TT cells, the SRAMs' one view and the partition's
-# typical view, which ORFS's make expands.
+# first round's buffers; in t19 it left no pin over 110 ps, but its new buffers' routed wires took
+# setup at SS from +9.4 ps on estimates to -3.2 ps. The third starts from the second's database
+# and extraction, repairs nothing, and raises each mode and corner to the A0 run's setup slack by
+# threshold swaps alone, as the partition's second round does, which keep every wire. The top's
+# flow loads no typical corner, so the second and third rounds are given one: the kit's TT cells,
+# the SRAMs' one view and the partition's typical view, which ORFS's make expands.
+# The third round judges each corner's floor with the port budgets' reference registers of the
+# A0 run's SDC for that mode and corner (eco/eco_repair.tcl, SETUP FLOORS): with every corner in
+# one session, t19's second round saw the worst shift path at FF 9 ps apart from the run's figure.
+B0_TOP_REFERENCES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(A0_TOP_RUN)/timing/$(mode)/$(corner)/effective.sdc))
 B0_TOP_TYPICAL = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) \
   $$(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $$(SRAM_VIEWS)/lib/NLDM/fakeram7_256x32.lib \
   $$(BMOD_PARTITION_VIEWS)/bmod_partition_typical.lib'
@@ -151,18 +157,24 @@ b0-top: $(B0_TOP)/b0.done
 $(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
 	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
 	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk signoff/tandil_bmod_b0.toml \
-	  eco/eco.mk $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
+	  $(B0_TOP_REFERENCES) eco/eco.mk $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
-	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.*
+	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.* $(B0_TOP_RESULTS)/7_b0_2.*
 	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_1 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' \
 	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_1
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_2 $(B0_ECO_SETTINGS) \
 	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
 	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) $(B0_TOP_TYPICAL) \
-	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
+	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_2
+	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_2.log
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
+	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_2.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_2.spef \
+	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR=none $(B0_FLOOR_SETTINGS) $(B0_TOP_TYPICAL) \
+	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_FLOOR_REFERENCES=$(A0_TOP_RUN)/timing \
+	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log

@@ -493,6 +493,72 @@ proc worst_hold {} {
   return $worst
 }
 
+# The sign-off run times one corner per session, and the SDCs' at_mean_arrival takes there the
+# register nearest the mean clock arrival as the reference of every port budget: one register per
+# clock and corner, the same in both modes. This session holds every corner and each mode's case
+# analysis, and its choice differed: the port paths came out up to 9 ps apart from the sign-off
+# run's (t19: shift at FF 457.4 ps here against the A0 run's 466.2 ps, whose worst path is rst_n's
+# budget to the status synchronizer). So where BMOD_ECO_FLOOR_REFERENCES names the A0 run's timing
+# folder, each corner's floor is judged on a copy of the mode's SDC whose budgets name the
+# reference registers of that run's SDC for the mode and corner (the clock tree is frozen, so the
+# B0 run's choice is expected to be the same).
+proc floor_references { mode label } {
+  set references [dict create]
+  if { ![env_var_exists_and_non_empty BMOD_ECO_FLOOR_REFERENCES] } {
+    return $references
+  }
+  set path $::env(BMOD_ECO_FLOOR_REFERENCES)/$mode/$label/effective.sdc
+  if { ![file exists $path] } {
+    error "eco: no $path, whose reference registers the $mode floor at $label needs"
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin] } {
+      if { [dict exists $references $clock] && [dict get $references $clock] ne $pin } {
+        error "eco: $path names two reference registers for $clock"
+      }
+      dict set references $clock $pin
+    }
+  }
+  close $file
+  if { [dict size $references] == 0 } {
+    error "eco: $path names no reference register"
+  }
+  return $references
+}
+
+proc corner_mean_arrival { clock } {
+  if { ![dict exists $::floor_references $clock] } {
+    error "eco: the A0 run's SDC names no reference register for $clock"
+  }
+  set pin [dict get $::floor_references $clock]
+  puts "eco: $clock's port budgets from $pin"
+  return [list -clock $clock -reference_pin [sta_pin $pin]]
+}
+
+# A B0 SDC sources its A0 SDC beside it, so that one is copied too.
+proc corner_sdc { sdc corner } {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\[at_mean_arrival ([A-Za-z_0-9]+)\]} $text {[corner_mean_arrival \1]} text]
+  set pattern {source \[file join \[file dirname \[info script\]\] ([A-Za-z_0-9.]+)\]}
+  while { [regexp $pattern $text whole name] } {
+    set inner [corner_sdc [file join [file dirname $sdc] $name] $corner]
+    set text [string map [list $whole "source [list $inner]"] $text]
+    incr count
+  }
+  if { $count == 0 } {
+    return $sdc
+  }
+  set copy $::env(BMOD_ECO_RESULTS)/[file rootname [file tail $sdc]]_$corner.sdc
+  set file [open $copy w]
+  puts $file "# Written by eco/eco_repair.tcl from $sdc, with the reference registers of the $corner corner."
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 proc raise_setup_floors { floors sdcs modes clock_cells margin hold_margin max_paths } {
   set block [ord::get_db_block]
   set corner_names {slow SS typical TT fast FF}
@@ -504,12 +570,19 @@ proc raise_setup_floors { floors sdcs modes clock_cells margin hold_margin max_p
       }
     }
   }
+  set by_corner [env_var_exists_and_non_empty BMOD_ECO_FLOOR_REFERENCES]
   foreach sdc $sdcs mode $modes {
-    read_mode $sdc
+    if { !$by_corner } {
+      read_mode $sdc
+    }
     foreach corner $::env(CORNERS) {
       set label [dict get $corner_names $corner]
       if { ![dict exists $floors $mode $label] } {
         continue
+      }
+      if { $by_corner } {
+        set ::floor_references [floor_references $mode $label]
+        read_mode [corner_sdc $sdc $corner]
       }
       set goal [expr {[dict get $floors $mode $label] + $margin}]
       set hold_floor [expr {min([worst_hold], $hold_margin)}]

@@ -84,10 +84,20 @@ top_signoff &
 top_pid=$!
 
 # The top's B0 ECO starts from the A0 database with the A0 run's parasitics, which that run
-# writes in its first minutes, and with the partition's B0 views.
+# writes in its first minutes, and with the partition's B0 views; its second round reads the
+# reference registers of that run's SDC for each mode and corner, written before its setup report
+# a few minutes later.
 spefs=$OUT/top/parasitics
 sleep 60
 until [ -s "$spefs/SS.spef" ] && [ -s "$spefs/TT.spef" ] && [ -s "$spefs/FF.spef" ]; do sleep 20; done
+for mode in func shift; do
+  for corner in SS TT FF; do
+    until [ -s "$OUT/top/timing/$mode/$corner/setup.rpt" ]; do
+      kill -0 "$top_pid" 2>/dev/null || break 2
+      sleep 20
+    done
+  done
+done
 sizes=""
 while [ "$sizes" != "$(stat -c %s "$spefs"/*.spef)" ]; do sizes=$(stat -c %s "$spefs"/*.spef); sleep 60; done
 await partition_b0 "$partition_pid"
