@@ -1,4 +1,4 @@
-# bmod_partition_b0: written by eco/eco_report.py from the sign-off runs build/signoff/partition and build/signoff/p14_release
+# bmod_partition_b0: written by eco/eco_report.py from the sign-off runs build/signoff/partition and build/signoff/bmod_partition_b0
 
 ## Verdicts
 before  PASS
