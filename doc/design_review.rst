@@ -88,12 +88,12 @@ Every bench run named below exists and passes bit-exactly against the reference 
      - About 340 SRAM inputs per partition, hundreds of hold endpoints just above A0's target, and weak xp33 gates that pass 150 ps but not 110 ps. The B0 rework can exceed 3% of instances.
      - serious
      - The B0 delta is counted on the first clock-tree database, and A0's repair margins and barred cells are set so that it fits in half the allowance.
-     - ``scripts/check_b0_delta.py`` on each level's first clock-tree database. With 15 ps hold and setup margins and a 30% slew margin the partition's delta fell from 2.41% (p10) to 0.76% (p11). The top's was 1.73% on t12 (hold margin 12 ps); with the reworked tree it is 0.81% on t13 and 1.17% on t15, within half the allowance. The B0 ECOs themselves changed 285 cells of the partition (0.92%, p14) and 603 of the top (1.45%, t17, its first attempt).
+     - ``scripts/check_b0_delta.py`` on each level's first clock-tree database. With 15 ps hold and setup margins and a 30% slew margin the partition's delta fell from 2.41% (p10) to 0.76% (p11). The top's was 1.73% on t12 (hold margin 12 ps); with the reworked tree it is 0.81% on t13 and 1.17% on t15, within half the allowance. The B0 ECOs themselves changed 285 cells of the partition (0.92%, p14) and 645 of the top (1.55%, t19, its third attempt, in three rounds).
    * - B3
      - The locked limits allow a hold uncertainty of 5 ps and a max transition of 150 ps, and a configuration can't override an included value, so B0 could sign off on A0 rules.
      - serious
      - Clock uncertainty is a catch-all entry that the B0 configurations tighten. The B0 SDCs set 110 ps and 10 ps, and a project check confirms them, since max transition stays locked at 150 ps.
-     - ``scripts/check_b0_sdc.py`` passes on the four B0 SDCs and fails on the A0 ones. The B0 sign-off runs judge 110 ps and 10 ps on the routed B0 databases: the partition passes both (worst 106.1 ps, hold +3.6 ps, p14), and the top leaves 11 pins at up to 138.1 ps (t17).
+     - ``scripts/check_b0_sdc.py`` passes on the four B0 SDCs and fails on the A0 ones. The B0 sign-off runs judge 110 ps and 10 ps on the routed B0 databases: the partition passes both (worst 106.1 ps, hold +3.6 ps, p14), and so does the top (worst 106.3 ps, hold +2.1 ps, t19), after its first attempt had left 11 pins at up to 138.1 ps (t17).
    * - B4
      - The cell limit of 52,000 is twice the 26,000 estimate, so the size check passes a partition far above plan.
      - minor

@@ -19,7 +19,7 @@ u_part3   MX           north           1.08, 12.00
 Views and corners
 -----------------
 
-``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. t18 wrote the partition's part of it for both revisions (32 files), with ``make handoff HANDOFF_LEVELS=partition B0_PART_RUN=build/signoff/p14_release``, since the B0 release run that passed was made with its own output folder (p14). The top's part waits for the top's B0. The recipe is the ``handoff`` target of ``eco/eco.mk``.
+``make handoff`` gathers each revision into ``build/handoff/partition/A0`` and ``build/handoff/partition/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. t18 wrote the partition's part of it for both revisions (32 files), with ``make handoff HANDOFF_LEVELS=partition B0_PART_RUN=build/signoff/p14_release``, since the B0 release run that passed was made with its own output folder (p14). t19 wrote it again for both levels (``make handoff`` with the top's B0 release run), and the partition's B0 files there come from its release run in its own folder (``build/signoff/bmod_partition_b0``, t19). The recipe is the ``handoff`` target of ``eco/eco.mk``.
 
 ===================================  ======================================  ==============================================
 hand-off file                        A0 source                               B0 source
@@ -158,10 +158,10 @@ cell area                                  4,407.5 um2                  4,430.5 
 scan shift simulation                      passes                       passes                         passes
 =========================================  ===========================  =============================  ==============================
 
-The B0 views' port-register latencies come from ``build/b0/partition/abstract`` in t18, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p14's database and netlist (steps of t18). Flat timing of the B0 top has been run only with p13 (t17), and is in the top's note.
+The B0 views' port-register latencies come from ``build/b0/partition/abstract`` in t18, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p14's database and netlist (steps of t18). Flat timing of the B0 top with p14's netlist and SPEFs passes at SS and FF in both modes (t19), and is in the top's note.
 
 Open items
 ----------
 
-- The top's B0 has not been built on p14's views; its second attempt waits for a run (the top's note).
+- The top's B0 is built on p14's views and signed off (t19, the top's note).
 - The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.

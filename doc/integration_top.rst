@@ -3,12 +3,12 @@ Integration of the top level
 
 ``tandil_bmod`` is the die of tandil-bmod. Its L outline has a bounding box of 416.88 x 265.92 um in t15, with the DAC interface in the southeast notch. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
 
-A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t17, the first run of the top's B0 ECO.
+A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t19, on the third round of the top's B0 ECO (its third attempt; t17 was the first).
 
 Views and corners
 -----------------
 
-``make handoff`` gathers each revision into ``build/handoff/top/A0`` and ``build/handoff/top/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. That manifest is written by the first ``make handoff`` and is not yet in the repository. The recipe is the ``handoff`` target of ``eco/eco.mk``.
+``make handoff`` gathers each revision into ``build/handoff/top/A0`` and ``build/handoff/top/B0`` from its build and its sign-off run, and ``scripts/handoff_manifest.py`` lists every file in doc/handoff_manifest.csv with its source, size, sha256, sign-off run, verdict and commit. t19 wrote it for both levels and revisions. The recipe is the ``handoff`` target of ``eco/eco.mk``.
 
 ===============================  ================================  ============================================
 hand-off file                    A0 source                         B0 source
@@ -123,33 +123,34 @@ notch west side (x = 208.44)  M4     ``dac_valid``, ``dac_i`` (17)              
 notch top side (y = 132.96)   M5     ``dac_q`` (16)                                      x 209.436 to 218.076
 ============================  =====  ==================================================  ===================================
 
-The list is the layout as built. The specification, Pins, still places the strobe pins over the P0-P1 channel, the scan pins over the P1-P2 channel, and ``dac_i`` and ``dac_q`` on the other side of the notch. The strobe pins were moved over the east strip beside the sequencer so that its one-cycle loop stays local (the README, Status). B0 freezes pins and pin order, and no pin list has been written from a B0 database.
+The list is the layout as built. The specification, Pins, still places the strobe pins over the P0-P1 channel, the scan pins over the P1-P2 channel, and ``dac_i`` and ``dac_q`` on the other side of the notch. The strobe pins were moved over the east strip beside the sequencer so that its one-cycle loop stays local (the README, Status). B0 freezes pins and pin order, and the B0 run's frozen check found no change to ports, pins or pin order (t19); no pin list has been written from the B0 database.
 
 Figures by revision
 -------------------
 
-A0 is t15's database after its closure ECO, which ``make signoff`` rebuilt byte for byte (t16; t18 rebuilt the routed database before the closure ECO byte for byte as well). B0 is t17, whose sign-off run stopped with its machine after its slack and electrical checks had failed, so the figures that the run had not yet written are not known. Its bounds are counted on the 41,723 instances of the A0 database.
+A0 is t15's database after its closure ECO, which ``make signoff`` rebuilt byte for byte (t16, t18), and whose release run passed again on t18's rebuild (t19). B0 is t19's database after three ECO rounds (the first two as ``make b0-top`` at 5e37ecf, the third at 1fa87d8). Its bounds are counted on the 41,723 instances of the A0 database.
 
 =========================================  ============================  ==================================
-figure                                     A0 (t15, t16)                 B0 (t17)
+figure                                     A0 (t15, t16, t19)            B0 (t19)
 =========================================  ============================  ==================================
-setup at SS                                +1.9 ps                       -10.4 ps (rotator multiplier path)
-hold at SS / FF (5 ps A0, 10 ps B0)        +4.5 / +3.0 ps                +2.6 / +3.1 ps (the ECO's own)
-worst max transition at SS (150 / 110 ps)  134.7 ps, a data pin          138.1 ps, 11 pins over 110 ps
-cells added or resized (B0 at most 1,251)  236 added by the closure ECO  603 (1.45%)
-cells moved (B0 at most 417)               none                          15
+setup func SS / TT / FF                    +1.9 / +133.4 / +195.4 ps     +4.5 / +140.5 / +199.4 ps
+setup shift SS / TT / FF                   +165.5 / +358.0 / +466.2 ps   +187.3 / +370.2 / +473.9 ps
+hold at SS / FF (5 ps A0, 10 ps B0)        +4.5 / +3.0 ps                +3.3 / +2.1 ps
+worst max transition at SS (150 / 110 ps)  134.7 ps, a data pin          106.3 ps (``wire1047/A``)
+cells added or resized (B0 at most 1,251)  236 added by the closure ECO  571 added, 74 resized (645, 1.55%)
+cells moved (B0 at most 417)               none                          17
 B0 delta on the first clock-tree database  1.17% (limit 1.5%)            n/a
-IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 not known (run stopped)
-port skew at SS, sign-off                  16.4 ps                       not known (run stopped)
-clock-pin slew at TT                       37.7 ps                       not known (run stopped)
-flat timing, setup at SS / hold at SS      +1.9 / +4.5 ps                -10.4 / +2.6 ps
-SLVT share (at most 28%)                   1.36%                         1.52%
-power at TT                                198.5 mW                      not known (run stopped)
+IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 1.14% / 1.27%
+port skew at SS, sign-off                  16.4 ps                       15.2 ps
+clock-pin slew at TT                       37.7 ps                       38.1 ps
+flat timing, setup at SS / hold at SS      +1.9 / +4.5 ps                +4.5 / +3.3 ps
+SLVT share (at most 28%)                   1.36%                         1.57%
+power at TT                                198.5 mW                      198.8 mW
 scan shift simulation                      passes, five chains           passes, five chains
 =========================================  ============================  ==================================
 
 Open items
 ----------
 
-- B0 is not signed off (t17). Its round repairs slew and hold but not setup, and slew buffers on the rotator's multiplier path took it to -10.4 ps at SS. Eleven pins stay over 110 ps (up to 138.1 ps) on nets that the repair buffered on placement estimates and whose routed wire came out longer. ``make b0-top`` now adds a second round from the first round's database and extraction, with setup repair, the extracted-slew mend, and threshold-swap floors at A0's setup slack in every mode and corner, with the typical corner loaded (7e2305b to 34dcc60). It has not been run (``signoff/pending``).
+- B0's ECO takes three rounds (t19, the third attempt). Its sessions read the kit's Liberty, where no clock reaches the registers behind the clock gates in shift mode (a probe on ``u_channelizer.u_polyphase.g_group[1].u_gate.u_icg``, t19); the sign-off run's copy of that Liberty drops the ``when`` condition of the gates' CLK to GCLK fall arc and times them. The third round's shift floor at TT, whose reference register is behind that gate, therefore judged nothing; the run's shift TT slack (+370.2 ps) is above A0's.
 - The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.

@@ -31,3 +31,4 @@ t16,2026-12-21,both,make signoff from a clean checkout (A0 databases rebuilt byt
 t17,2026-12-21,top,B0 ECO on t16 (one round; sign-off stopped with its machine after setup -10.4 ps and 11 pins over 110 ps),-10.4,,2.6,,,,,
 p14,2026-12-21,partition,B0 ECO in two rounds with setup floors and B0 sign-off (SIGNOFF PASS with --release),19.7,0.0,3.6,0,0,4430.5,31108,0.538
 t18,2026-12-21,both,make signoff from a clean checkout on a new machine (partition A0 and B0 release runs SIGNOFF PASS; top rebuilt byte for byte to GDS; closure ECO and later not finished),,,,,,,,
+t19,2026-12-21,top,B0 ECO in three rounds on t18's A0 database (second attempt's two rounds: setup -3.2 ps at SS; third round of threshold swaps) and B0 sign-off (SIGNOFF PASS); A0 release run on t18 (SIGNOFF PASS),4.5,0.0,2.1,,0,5886.2,42294,

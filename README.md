@@ -6,18 +6,16 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ## Release 1.0
 
-The release is at 3accca5: the code that built and signed off p14, and its record. Later commits add records and documents only. A0 is signed off at both levels, and so is the partition's B0; the top's B0 is not, and stays open in `signoff/pending`.
+The release is at 514b901: the code that built the top's B0 in t19 (1fa87d8, with faa8686's empty pending list) and the record of its sign-off run. Later commits add records and documents only. A0 and B0 are signed off at both levels, and `signoff/pending` is empty.
 
-`make signoff` has run twice from a clean checkout with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps: t16 on the first machine, and t18 on its successor after that machine and its build folder were replaced. Both rebuilt every A0 database byte for byte (partition a7fac416, top 0deced77 before its closure ECO; `doc/a0_baseline.csv`). In t18 the top's closure ECO gave t15's database again (ba578c19); the top's A0 release run had passed 26 checks and failed none, and had not ended, when this was written, so the top's A0 verdict stands on t16.
+`make signoff` has run twice from a clean checkout with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps: t16 on the first machine, and t18 on its successor after that machine and its build folder were replaced. Both rebuilt every A0 database byte for byte (partition a7fac416, top 0deced77 before its closure ECO and ba578c19 after it; `doc/a0_baseline.csv`). t19 continued in t18's build: the top's A0 release run passed on t18's databases, and the top's B0 was built there in three rounds, the first two by `make b0-top` at 5e37ecf and the third by that recipe's commands at 1fa87d8 (`runs/t19.rst`). No clean `make signoff` has yet run the third round.
 
 | level | revision | sign-off run | verdict | record |
 |---|---|---|---|---|
 | partition | A0 | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks | p12; t16, t18 |
-| top | A0 | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks | t15; t16 |
-| partition | B0 | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks | p14, in t18 |
-| top | B0 | `signoff run signoff/tandil_bmod_b0.toml --record` | not signed off: the run stopped with its machine after its slack check (-10.4 ps at SS) and electrical check (11 pins over 110 ps) had failed | t17 |
-
-The top's B0 ECO now takes two rounds, the second with setup repair and an extracted-slew mend on the first round's own extraction, and threshold-swap floors at A0's setup slack (7e2305b to 34dcc60). It has not been run: t18, the rebuild of both levels on the replacement machine, had not reached it.
+| top | A0 | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks | t15; t16, t19 |
+| partition | B0 | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks | p14; t18, t19 |
+| top | B0 | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks (the record run before it: 30) | t19 |
 
 ## Targets and measured figures
 
@@ -27,21 +25,21 @@ Figures are the sign-off runs' unless the last column names a script. The A0 fig
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +1.9 ps (`u_sequencer.running` to `ctx_run`); flat +1.9 ps | p12, t16, `scripts/flat_timing.py` |
 | hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +4.5 ps at SS, +3.0 ps at FF in both modes; flat +4.5 ps at SS, +3.0 ps at FF | p12, t16, `scripts/flat_timing.py` |
-| hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +2.6 ps at SS, +3.1 ps at FF | p14, t17 |
-| setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top -10.4 ps at SS (open) | p14, t17, `eco/reports/` |
-| B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 285 (0.92%) and 21; top 603 (1.45%) and 15 | p14, t17 |
+| hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +2.1 ps at FF, +5.5 ps at TT, +3.3 ps at SS; flat +3.3 ps at SS, +3.0 ps at FF | p14, t19, `scripts/flat_timing.py` |
+| setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top: func +4.5/+140.5/+199.4 ps against +1.9/+133.4/+195.4 ps, shift 7.7 to 21.8 ps over A0; flat +4.5 ps at SS | p14, t19, `eco/reports/`, `scripts/flat_timing.py` |
+| B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 285 (0.92%) and 21; top 645 (1.55%) and 17 | p14, t19 |
 | SRAM-input hold (B1) | met at FF and SS | partition +45.8 ps at FF, +130.6 ps at SS; the plan SRAMs pass in the top's run | p12, t16 |
-| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.7 ps at SS with no clock pin over; B0: partition 106.1 ps, top 138.1 ps on 11 pins (open) | p12, t16, p14, t17 |
-| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps (B0 32.0 ps); top 37.7 ps on 5,027 pins | p12, p14, t16 |
+| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.7 ps at SS with no clock pin over; B0: partition 106.1 ps, top 106.3 ps | p12, t16, p14, t19 |
+| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps (B0 32.0 ps); top 37.7 ps on 5,027 pins (B0 38.1 ps) | p12, p14, t16, t19 |
 | port budgets | stream 425 ps, strobe 470 ps, DAC 330 ps, AHB 2.0 ns | in the SDCs from the mean clock arrival; both levels pass | p12, t16 |
-| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps (B0 8.3 ps); top 16.4 ps at SS, 17.7 ps at TT, 17.3 ps at FF | p12, p14, t16 |
-| partition port registers against the top's | within 30 ps | at most 23.1 ps (`u_part2`, SS) and 16.4 ps (FF) | t16, `scripts/flat_timing.py` |
-| SLVT share | at most 28% | A0: partition 1.22%, top 1.4%; B0: partition 1.45%, top 1.52% | t18, t16, p14, t17, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.3% before the ECO's 230 (B0 3.64%) | t18, t15, p14, t17, `scripts/check_targets.py` |
+| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps (B0 8.3 ps); top 16.4 ps at SS, 17.7 ps at TT, 17.3 ps at FF (B0 15.2, 16.7, 16.5 ps) | p12, p14, t16, t19 |
+| partition port registers against the top's | within 30 ps | at most 23.1 ps (`u_part2`, SS) and 16.4 ps (FF); B0 23.3 ps and 16.5 ps | t16, t19, `scripts/flat_timing.py` |
+| SLVT share | at most 28% | A0: partition 1.22%, top 1.4%; B0: partition 1.45%, top 1.57% | t18, t16, p14, t19, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.3% before the ECO's 230 (B0 3.64%) | t18, t15, p14, t19, `scripts/check_targets.py` |
 | partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 die | p12, t18, `scripts/check_targets.py` |
 | top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, `scripts/check_targets.py` |
 | B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.17% | t18, t16, `scripts/check_b0_delta.py` |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps | p12, p14, t16 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps (B0 the same) | p12, p14, t16, t19 |
 | symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t16, t18 |
 | DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t16, t18 |
 | partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12, t18 |
@@ -60,13 +58,12 @@ A0 passes at both levels. The top's closure ECO (`make eco-top`) moves the clock
 - setup: the strobe pins and registers over the east strip beside the sequencer, so that its one-cycle loop stays local;
 - constraints and equivalence: the partition's views keep their scan arcs, the scan ports have their functional budgets, and the chains are wired in the RTL.
 
-B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-partition`, `make b0-top`), with logic, clock tree, registers, SRAMs, pins and outline frozen. Its first round repairs slew and hold on the A0 run's extraction, and mends the pins that the extraction puts over 110 ps less 3% on nets that the repair left, since the repair judges slew on placement estimates. Its second round starts from the first round's database and extraction and raises every mode and corner to A0's setup slack plus 2 ps by swapping data cells of the worst paths one threshold faster, which keeps their footprint, pins and wires; at the top it also repairs setup and mends slew from that extraction. Each level's ECO report (`eco/reports/`) lists every instance added, resized and moved, and setup per mode and corner before and after.
+B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-partition`, `make b0-top`), with logic, clock tree, registers, SRAMs, pins and outline frozen. Its first round repairs slew and hold on the A0 run's extraction, and mends the pins that the extraction puts over 110 ps less 3% on nets that the repair left, since the repair judges slew on placement estimates. The partition's second round starts from the first round's database and extraction and raises every mode and corner to A0's setup slack plus 2 ps by swapping data cells of the worst paths one threshold faster, which keeps their footprint, pins and wires. The top takes three rounds: its second repairs slew, setup and hold on the first round's extraction (t17's one round had left setup at -10.4 ps and 11 pins over 110 ps), and its third makes up by threshold swaps alone the setup that the second round's routed buffers cost (-3.2 ps at SS in t19), with each corner's floor judged on the A0 run's reference registers for the port budgets of that mode and corner. Each level's ECO report (`eco/reports/`) lists every instance added, resized and moved, and setup per mode and corner before and after.
 
 Open:
 
-- the top's B0 (t17): setup -10.4 ps at SS on a rotator path through the first round's transition buffers, and 11 pins at up to 138.1 ps on nets that it buffered on estimates. The two-round ECO that answers both is written and has not been run (`signoff/pending`).
-- the hand-off. `make handoff` gathers both levels and revisions, and needs the top's B0 database. t18 made the partition's part (`make handoff HANDOFF_LEVELS=partition B0_PART_RUN=build/signoff/p14_release`), and `doc/handoff_manifest.csv` lists its 32 files with sha256, size, sign-off run, verdict and commit; the top's part waits for its B0.
-- the release runs of the top's B0, which wait for it.
+- a clean `make signoff` has not run the top's third B0 round; t19 ran it by hand in t18's build with the recipe's commands, and wrote the B0 stage keys again by their stamp commands (`runs/t19.rst`).
+- the ECO's sessions read the kit's Liberty, whose clock gates carry a `when` condition on the CLK to GCLK fall arc that the sign-off run's copy leaves out; a probe found no clock arrival behind the clock gate `u_channelizer.u_polyphase.g_group[1].u_gate.u_icg` in shift mode, so the registers behind the four clock gates are not timed there by the ECO, and the top's shift floor at TT (whose reference register is behind one) judged nothing. The B0 run times them and passes, with shift TT 12.2 ps above A0's (`runs/t19.rst`, Weaknesses).
 - the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12).
 - the GDS files carry the stream writer's date, so their sha256 changes on every build while the databases' stays.
 - the partition's first B0 round gave p13's figures again in t18, but its database's sha256 (d5908e51) is not p13's (88d0e2b2); the cause was not looked for.
@@ -80,10 +77,10 @@ The bench (12 runs) passes bit-exactly against the reference model at both level
 | `scripts/check_spectrum.py` | every carrier inside its own channel, none across the band edge | passes; in CI with a run that must fail |
 | `scripts/check_floorplan.py` | partition outline, utilization, keep-outs, pin edge and order, macro orientation, scan flops, routing layers | passes; in CI with a run that must fail |
 | `flow/scripts/ci_check.py` | SDC read warnings, unconstrained endpoints, macro placement, supplies | passes; in CI |
-| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on p12, t15's ECO netlist (five chains, 21,813 flops), p14 and t17 |
+| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on p12, t15's ECO netlist (five chains, 21,813 flops), p14, t17 and t19's B0 |
 | `scripts/check_xprop.py` | no unknown control output after reset, DAC samples known (Icarus, synthesized netlists) | passes |
-| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on p12, t15, p14 and t17 |
-| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes (t16); on t17 with p13 it fails at SS in func (-10.4 ps) |
+| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on p12, t15, p14, t17 and t19's B0 |
+| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes (t16, t19), and on t19's B0 with p14 with the B0 SDCs; on t17 with p13 it failed at SS in func (-10.4 ps) |
 | `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.17%) |
 | `scripts/check_b0_sdc.py` | the B0 SDCs set 10 ps of hold uncertainty and 110 ps of transition (B3) | passes on all four |
 
