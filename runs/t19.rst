@@ -112,6 +112,11 @@ Weaknesses seen here
 - While a corner's floor is raised, hold at every corner is judged with that corner's reference registers, so port paths' hold at the other corners is off by the difference between two registers near the mean.
 - The second round's setup repair works on placement estimates for the nets that it changes, which the routed wires then missed by 12.6 ps at SS; the third round makes that up by threshold swaps, and would not if the swaps ran out.
 
+Hand-off and records
+--------------------
+
+The B0 database is 6f3e165d (``build/b0/top/results/asap7/tandil_bmod/b0/7_b0.odb``). ``make eco-reports`` wrote ``eco/reports/tandil_bmod_b0.txt`` from the A0 and B0 runs. The hand-off was written by the ``handoff`` recipe's commands as ``make -n handoff B0_TOP_RUN=build/signoff/tandil_bmod_b0_release`` gives them at 443053b, run directly so that no B0 stage could start again: 50 files for both levels and revisions (``doc/handoff_manifest.csv``). ``make a0-baseline`` gave the same databases and figures as ``doc/a0_baseline.csv``, with other GDS sha256 (the stream writer's date) and this build's commit, so the committed baseline, which records the files that signed off, was kept.
+
 The B0 top by unit:
 
 .. image:: t19.png

@@ -17,6 +17,8 @@ The release is at 514b901: the code that built the top's B0 in t19 (1fa87d8, wit
 | partition | B0 | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks | p14; t18, t19 |
 | top | B0 | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks (the record run before it: 30) | t19 |
 
+The hand-off is in place: `doc/handoff_manifest.csv` lists the 50 files of both levels and revisions (database, GDS, netlist, SPEF per corner and SDCs, and the partition's LEF and Liberty per corner) with sha256, size, sign-off run, verdict and commit, written in t19 by the `handoff` recipe's commands at 443053b (taken from `make -n handoff B0_TOP_RUN=build/signoff/tandil_bmod_b0_release`). The top's B0 database is 6f3e165d, the partition's p14's 9a6db328.
+
 ## Targets and measured figures
 
 Figures are the sign-off runs' unless the last column names a script. The A0 figures of t16 and t18 are p12's and t15's, since the databases are the same.
