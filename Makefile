@@ -15,6 +15,7 @@ RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 STAMP = $(PYTHON) flow/scripts/stamp.py
+GDS_NO_DATES = flow/scripts/gds_no_dates.py
 SETTINGS = -- "$(RTL_DIR)" "$(DONT_USE)"
 
 .PHONY: FORCE
@@ -113,10 +114,11 @@ $(PART)/route.done: $(PART)/route.key
 	cp $< $@
 
 $(PART)/final.key: $(PART)/route.done FORCE
-	@$(STAMP) $@ $< flow/scripts/final_report.tcl $(PART_SDCS) $(SETTINGS)
+	@$(STAMP) $@ $< flow/scripts/final_report.tcl $(GDS_NO_DATES) $(PART_SDCS) $(SETTINGS)
 
 $(PART)/final.done: $(PART)/final.key
 	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(PART_RESULTS)/6_final.gds
 	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/final_report.tcl \
 	  RUN_LOG_NAME_STEM=final_report BMOD_SDC_FILE=flow/partition/bmod_partition_func.sdc > $(PART)/final_report.log
 	grep "^figure" $(PART)/final_report.log

@@ -3,10 +3,12 @@
 # closure round on the A0 SDCs, and the B0 round on the B0 SDCs. Every stage is keyed on the
 # content of its inputs, as the flow's own stages are.
 ECO_SCRIPT = eco/eco_repair.tcl
+ECO_FILES = $(ECO_SCRIPT) eco/clock_gates.tcl $(GDS_NO_DATES)
 ECO_SETTINGS = BMOD_ECO_SLEW_MARGIN=10 BMOD_ECO_SETUP_MARGIN=5 BMOD_ECO_HOLD_MARGIN=3
 # B0 also mends the pins that the extraction puts over its limit (eco/eco_repair.tcl), with a
 # buffer only where 50 ps of setup slack can carry one.
-B0_ECO_SETTINGS = $(ECO_SETTINGS) BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_MEND_MIN_SLACK=50
+B0_ECO_SETTINGS = $(ECO_SETTINGS) BMOD_ECO_EXTRACTED_SLEW_MARGIN=3 BMOD_ECO_MEND_MIN_SLACK=50 \
+  BMOD_ECO_OPEN_GATES=1
 
 # Start databases and the sign-off run's parasitics, which must come from the same database.
 # Without them the stage estimates from placement.
@@ -35,7 +37,7 @@ ECO_PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(ECO_P
 eco-partition: $(ECO_PART)/eco.done
 
 $(ECO_PART)/eco.key: FORCE
-	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
+	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_FILES) $(PART_SDCS) \
 	  flow/partition/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
 
 $(ECO_PART)/eco.done: $(ECO_PART)/eco.key
@@ -44,6 +46,7 @@ $(ECO_PART)/eco.done: $(ECO_PART)/eco.key
 	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(PART_SDCS)' \
 	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_PART_RESULTS) BMOD_ECO_STEM=7_eco
 	$(ECO_PART_ORFS) do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(ECO_PART_RESULTS)/6_final.gds
 	cp $(ECO_PART_RESULTS)/6_final.gds $(ECO_PART_RESULTS)/7_eco.gds
 	grep "^figure" $(ECO_PART)/logs/asap7/bmod_partition/a0/7_eco.log
 	cp $< $@
@@ -57,7 +60,7 @@ ECO_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(ECO_TOP) FLO
 eco-top: $(ECO_TOP)/eco.done
 
 $(ECO_TOP)/eco.key: FORCE
-	@$(STAMP) $@ $(TOP_ROUTED_ODB) $(call eco_spefs,$(TOP_ROUTED_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
+	@$(STAMP) $@ $(TOP_ROUTED_ODB) $(call eco_spefs,$(TOP_ROUTED_SPEF)) $(ECO_FILES) $(TOP_SDCS) \
 	  $(A0_PART_VIEWS)/bmod_partition_slow.lib $(A0_PART_VIEWS)/bmod_partition_fast.lib \
 	  flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
 
@@ -69,6 +72,7 @@ $(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
 	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_TOP_RESULTS) BMOD_ECO_STEM=7_eco \
 	  BMOD_ECO_CLOCK_PORT=clk
 	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(ECO_TOP_RESULTS)/6_final.gds
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/7_eco.gds
 	grep "^figure" $(ECO_TOP)/logs/asap7/tandil_bmod/a0/7_eco.log
 	cp $< $@
@@ -91,7 +95,7 @@ b0-partition: $(B0_PART)/b0.done
 b0-abstract-partition: $(B0_PART)/abstract.done
 
 $(B0_PART)/b0.key: FORCE
-	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_SCRIPT) $(PART_SDCS) \
+	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_FILES) $(PART_SDCS) \
 	  $(B0_PART_B0_SDCS) flow/partition/config.mk signoff/bmod_partition_b0.toml $(SETTINGS) \
 	  "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
 
@@ -106,6 +110,7 @@ $(B0_PART)/b0.done: $(B0_PART)/b0.key
 	  BMOD_ECO_SPEF=$(B0_PART_RESULTS)/7_b0_1.spef BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' BMOD_ECO_REPAIR=none \
 	  BMOD_ECO_SETUP_FLOORS=signoff/bmod_partition_b0.toml BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_PART_ORFS) do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(B0_PART_RESULTS)/6_final.gds
 	cp $(B0_PART_RESULTS)/6_final.gds $(B0_PART_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0.log
 	cp $< $@
@@ -154,31 +159,128 @@ B0_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(B0_TOP) FLOW_
 
 b0-top: $(B0_TOP)/b0.done
 
-$(B0_TOP)/b0.key: $(B0_PART)/abstract.done FORCE
-	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_SCRIPT) $(TOP_SDCS) \
-	  $(B0_TOP_B0_SDCS) $(B0_PART_RESULTS)/7_b0.gds flow/top/config.mk signoff/tandil_bmod_b0.toml \
-	  $(B0_TOP_REFERENCES) eco/eco.mk $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
+# Each round is a stage of its own, so that a stopped build takes up again at the round it left.
+B0_TOP_ROUND1 = BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design hold'
+B0_TOP_ROUND2 = BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) \
+  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml
+B0_TOP_ROUND3 = BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR=none $(B0_FLOOR_SETTINGS) \
+  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_FLOOR_REFERENCES=$(A0_TOP_RUN)/timing
+
+$(B0_TOP)/round1.key: $(B0_PART)/abstract.done FORCE
+	@$(STAMP) $@ $< $(TOP_A0_ODB) $(call eco_spefs,$(TOP_A0_SPEF)) $(ECO_FILES) $(TOP_SDCS) \
+	  $(B0_TOP_B0_SDCS) flow/top/config.mk $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_TOP_ROUND1)"
+
+$(B0_TOP)/round1.done: $(B0_TOP)/round1.key
+	rm -f $(B0_TOP_RESULTS)/7_b0_1.*
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_1 $(B0_ECO_SETTINGS) $(B0_TOP_ROUND1) \
+	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) \
+	  BMOD_ECO_STEM=7_b0_1
+	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
+	cp $< $@
+
+$(B0_TOP)/round2.key: $(B0_TOP)/round1.done FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) signoff/tandil_bmod_b0.toml $(SETTINGS) \
+	  "$(B0_ECO_SETTINGS) $(B0_TOP_ROUND2) $(B0_TOP_TYPICAL)"
+
+$(B0_TOP)/round2.done: $(B0_TOP)/round2.key
+	rm -f $(B0_TOP_RESULTS)/7_b0_2.*
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_2 $(B0_ECO_SETTINGS) $(B0_TOP_ROUND2) \
+	  $(B0_TOP_TYPICAL) BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
+	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_2
+	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_2.log
+	cp $< $@
+
+$(B0_TOP)/b0.key: $(B0_TOP)/round2.done FORCE
+	@$(STAMP) $@ $< $(ECO_FILES) signoff/tandil_bmod_b0.toml $(B0_TOP_REFERENCES) $(B0_PART_RESULTS)/7_b0.gds \
+	  $(SETTINGS) "$(B0_ECO_SETTINGS) $(B0_TOP_ROUND3) $(B0_TOP_TYPICAL)"
 
 $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
-	rm -f $(B0_TOP_RESULTS)/7_b0.* $(B0_TOP_RESULTS)/7_b0_1.* $(B0_TOP_RESULTS)/7_b0_2.*
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_1 $(B0_ECO_SETTINGS) \
-	  BMOD_ECO_START=$(TOP_A0_ODB) BMOD_ECO_SPEF=$(TOP_A0_SPEF) BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' \
-	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_1
-	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_1.log
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0_2 $(B0_ECO_SETTINGS) \
-	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_1.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_1.spef \
-	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR='design setup hold' $(B0_FLOOR_SETTINGS) $(B0_TOP_TYPICAL) \
-	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0_2
-	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0_2.log
-	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) \
-	  BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_2.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_2.spef \
-	  BMOD_ECO_SDCS='$(B0_TOP_B0_SDCS)' BMOD_ECO_REPAIR=none $(B0_FLOOR_SETTINGS) $(B0_TOP_TYPICAL) \
-	  BMOD_ECO_SETUP_FLOORS=signoff/tandil_bmod_b0.toml BMOD_ECO_FLOOR_REFERENCES=$(A0_TOP_RUN)/timing \
+	rm -f $(B0_TOP_RESULTS)/7_b0.*
+	$(B0_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) $(B0_TOP_ROUND3) \
+	  $(B0_TOP_TYPICAL) BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_2.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_2.spef \
 	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(B0_TOP_RESULTS)/6_final.gds
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log
 	cp $< $@
+
+# UNTIMED REGISTERS
+# Registers that get no clock edge in each kind of repair session, by mode and corner: the flow's
+# placement repair (its stage SDC) and tree repair (the functional SDC, scan controls free), and the
+# ECO's repair (scan controls free) and figures and floors (each mode as signed off), the latter
+# without and with the gates opened as the ECO now opens them. The gates' connections are frozen,
+# so each level's A0 database serves every revision. UNTIMED_LEVELS picks the levels.
+UNTIMED = build/untimed
+UNTIMED_LEVELS ?= partition top
+UNTIMED_CORNERS = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+UNTIMED_TOP_CORNERS = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) \
+  $$(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $$(SRAM_VIEWS)/lib/NLDM/fakeram7_256x32.lib \
+  $$(BMOD_PARTITION_VIEWS)/bmod_partition_typical.lib'
+untimed_partition = $(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(UNTIMED_CORNERS)
+untimed_top = $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' $(UNTIMED_TOP_CORNERS)
+untimed_sessions_partition = \
+  flow_placement:$(PART_RESULTS)/3_place.odb:$(PART_RESULTS)/3_place.sdc:1:0 \
+  flow_tree:$(PART_RESULTS)/4_cts.odb:flow/partition/bmod_partition_func.sdc:1:0 \
+  $(foreach sdc,$(PART_SDCS) $(B0_PART_B0_SDCS),$(call untimed_modes,$(PART_A0_ODB),$(sdc)))
+untimed_sessions_top = \
+  flow_placement:$(TOP_RESULTS)/3_place.odb:$(TOP_RESULTS)/3_place.sdc:1:0 \
+  flow_tree:$(TOP_RESULTS)/4_cts.odb:flow/top/tandil_bmod_func.sdc:1:0 \
+  $(foreach sdc,$(TOP_SDCS) $(B0_TOP_B0_SDCS),$(call untimed_modes,$(TOP_A0_ODB),$(sdc)))
+# label:database:SDC:scan controls free:gates opened
+untimed_modes = eco_repair_$(notdir $(basename $(2))):$(1):$(2):1:0 \
+  eco_figures_$(notdir $(basename $(2))):$(1):$(2):0:0 \
+  eco_figures_opened_$(notdir $(basename $(2))):$(1):$(2):0:1
+
+.PHONY: count-untimed count-untimed-bad
+count-untimed:
+	mkdir -p $(UNTIMED)
+	for level in $(UNTIMED_LEVELS); do \
+	  rm -f $(UNTIMED)/$$level.txt; \
+	  for session in $(untimed_sessions_partition:%=partition/%) $(untimed_sessions_top:%=top/%); do \
+	    [ "$${session%%/*}" = $$level ] || continue; \
+	    set -- $$(echo "$${session#*/}" | tr : ' '); label=$$1 odb=$$2 sdc=$$3 free=$$4 opened=$$5; \
+	    $(MAKE) --no-print-directory untimed-session LEVEL=$$level LABEL=$$label ODB=$$odb SDC=$$sdc \
+	      FREE=$$free OPENED=$$opened EXPECT_ZERO=$$([ $$opened = 1 ] && echo 1 || echo 0) || exit 1; \
+	    grep "^untimed" $(UNTIMED)/$$level/$$label.log >> $(UNTIMED)/$$level.txt; \
+	  done; \
+	done
+	cat $(addprefix $(UNTIMED)/,$(addsuffix .txt,$(UNTIMED_LEVELS)))
+
+untimed-session:
+	mkdir -p $(UNTIMED)/$(LEVEL)
+	$(untimed_$(LEVEL)) NUM_CORES=2 run RUN_SCRIPT=scripts/count_untimed.tcl RUN_LOG_NAME_STEM=untimed_$(LABEL) \
+	  BMOD_COUNT_ODB=$(ODB) BMOD_COUNT_SDC=$(SDC) BMOD_COUNT_FREE_SCAN=$(FREE) BMOD_COUNT_OPEN_GATES=$(OPENED) \
+	  BMOD_COUNT_EXPECT_ZERO=$(EXPECT_ZERO) BMOD_COUNT_LABEL=$(LEVEL)_$(LABEL) > $(UNTIMED)/$(LEVEL)/$(LABEL).log
+
+# The count must fail where it expects none and the shift mode's gates stay shut.
+count-untimed-bad:
+	! $(MAKE) --no-print-directory untimed-session LEVEL=partition LABEL=bad_shift ODB=$(PART_A0_ODB) \
+	  SDC=flow/partition/bmod_partition_shift.sdc FREE=0 OPENED=0 EXPECT_ZERO=1
+	grep "^untimed" $(UNTIMED)/partition/bad_shift.log
+
+# GDS WITHOUT DATES
+# The partition's GDS is streamed a second time from its final database in a folder of its own,
+# and must come out byte for byte. The stream as ORFS writes it, with dates, must differ from the
+# final GDS in the dates of BGNLIB and BGNSTR alone.
+GDS_REPEAT = build/gds_repeat
+.PHONY: gds-repeat gds-repeat-bad
+gds-repeat: $(PART)/final.done
+	rm -rf $(GDS_REPEAT)
+	mkdir -p $(GDS_REPEAT)
+	cp -r $(PART)/results $(PART)/objects $(GDS_REPEAT)/
+	rm -f $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_*.gds
+	$(PART_ORFS) WORK_HOME=$(GDS_REPEAT) DONT_USE_CELLS='$(DONT_USE)' do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
+	sha256sum $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
+	cmp $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
+	$(PYTHON) scripts/gds_records.py $(PART_RESULTS)/6_1_merged.gds $(PART_RESULTS)/6_final.gds
+
+# The record comparison must reject a GDS with one shape more.
+gds-repeat-bad: $(PART)/final.done
+	mkdir -p $(GDS_REPEAT)
+	$(PYTHON) scripts/gds_add_shape.py $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/one_shape_more.gds
+	! $(PYTHON) scripts/gds_records.py $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/one_shape_more.gds
 
 # HANDOFF
 # Each level and revision is gathered into build/handoff/LEVEL/REVISION from its build and its

@@ -38,10 +38,27 @@ if { [string match *.spef $parasitics] } {
 
 # The modes are read into one session, each SDC over the last. Both modes create the same clocks,
 # case analysis, port delays and exceptions, so each read replaces what the one before set.
-proc read_mode { sdc } {
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+# Gates held open by the mode are opened in OpenSTA too (eco/clock_gates.tcl) where
+# BMOD_ECO_OPEN_GATES is 1. The A0 closure round leaves it unset, so that A0 is rebuilt as it was
+# signed off. The budgets' reference register is chosen as the SDC is read, so the SDC is read
+# again once the gates are open.
+source eco/clock_gates.tcl
+set ::open_gates [env_var_equals BMOD_ECO_OPEN_GATES 1]
+
+proc read_mode { sdc { free_scan 0 } } {
+  close_held_gates
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    if { $free_scan } {
+      source flow/scripts/scan_controls.tcl
+    }
+    if { $pass > 0 || !$::open_gates || [open_held_gates] == 0 } {
+      break
+    }
+    puts "eco: [llength $::held_gate_pins] held clock gate pins opened in [file tail $sdc]"
+  }
 }
 
 proc report_mode { label mode } {
@@ -411,8 +428,7 @@ proc repair { command args } {
 set repairs $::env(BMOD_ECO_REPAIR)
 set first 1
 foreach sdc $sdcs mode $modes {
-  read_mode $sdc
-  source flow/scripts/scan_controls.tcl
+  read_mode $sdc 1
   if { "design" in $repairs } {
     repair repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   }

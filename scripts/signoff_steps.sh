@@ -64,6 +64,10 @@ partition_lane() {
   step partition_b0_scan python3 scripts/check_scan.py "$PART_B0/7_b0.v" build/check_scan/partition_b0
   step partition_b0_targets openroad -python -exit -no_splash scripts/check_targets.py --level partition \
     --odb "$PART_B0/7_b0.odb"
+  step partition_untimed make count-untimed UNTIMED_LEVELS=partition
+  step untimed_bad make count-untimed-bad
+  step gds_repeat make gds-repeat NUM_CORES="$SIDE_THREADS"
+  step gds_repeat_bad make gds-repeat-bad
 }
 partition_lane &
 partition_pid=$!
@@ -134,6 +138,7 @@ step top_b0_scan python3 scripts/check_scan.py --level top "$TOP_B0/7_b0.v" "$PA
 step top_targets openroad -python -exit -no_splash scripts/check_targets.py --level top
 step top_b0_targets openroad -python -exit -no_splash scripts/check_targets.py --level top --odb "$TOP_B0/7_b0.odb"
 step top_b0_delta openroad -python -exit -no_splash scripts/check_b0_delta.py --level top --threads 2
+step top_untimed make count-untimed UNTIMED_LEVELS=top
 wait "$partition_pid"
 
 # RECORDS

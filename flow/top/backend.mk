@@ -49,10 +49,11 @@ $(TOP)/route.done: $(TOP)/route.key
 PART_GDS = $(wildcard $(PART_RESULTS)/6_final.gds)
 
 $(TOP)/final.key: $(TOP)/route.done FORCE
-	@$(STAMP) $@ $< $(PART_GDS) $(TOP_FINAL) $(TOP_SDCS) $(SETTINGS)
+	@$(STAMP) $@ $< $(PART_GDS) $(TOP_FINAL) $(GDS_NO_DATES) $(TOP_SDCS) $(SETTINGS)
 
 $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(PYTHON) $(GDS_NO_DATES) $(TOP_RESULTS)/6_final.gds
 	rm -f $(TOP)/final_report.log
 	full=1; for sdc in $(TOP_SDCS); do \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/top_final_report.tcl \
