@@ -213,7 +213,7 @@ $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 # so each level's A0 database serves every revision. UNTIMED_LEVELS picks the levels.
 UNTIMED = build/untimed
 UNTIMED_LEVELS ?= partition top
-UNTIMED_CORNERS = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+UNTIMED_CORNERS = CORNERS='slow typical fast'
 UNTIMED_TOP_CORNERS = CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) \
   $$(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $$(SRAM_VIEWS)/lib/NLDM/fakeram7_256x32.lib \
   $$(BMOD_PARTITION_VIEWS)/bmod_partition_typical.lib'
