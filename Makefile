@@ -16,6 +16,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 STAMP = $(PYTHON) flow/scripts/stamp.py
 GDS_NO_DATES = flow/scripts/gds_no_dates.py
+GDS_VARS = print-DESIGN_NAME print-RESULTS_DIR print-OBJECTS_DIR print-GDSOAS_FILES print-WRAPPED_GDSOAS \
+  print-SEAL_GDSOAS print-GDS_LAYER_MAP print-GDS_ALLOW_EMPTY print-UTILS_DIR
+# The final GDS streamed again without dates, from the variables of the ORFS command given.
+gds_no_dates = $(1) $(GDS_VARS) | $(PYTHON) $(GDS_NO_DATES)
 SETTINGS = -- "$(RTL_DIR)" "$(DONT_USE)"
 
 .PHONY: FORCE
@@ -118,7 +122,7 @@ $(PART)/final.key: $(PART)/route.done FORCE
 
 $(PART)/final.done: $(PART)/final.key
 	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(PART_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)')
 	$(PART_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/final_report.tcl \
 	  RUN_LOG_NAME_STEM=final_report BMOD_SDC_FILE=flow/partition/bmod_partition_func.sdc > $(PART)/final_report.log
 	grep "^figure" $(PART)/final_report.log

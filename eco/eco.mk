@@ -46,7 +46,7 @@ $(ECO_PART)/eco.done: $(ECO_PART)/eco.key
 	  BMOD_ECO_START=$(PART_A0_ODB) BMOD_ECO_SPEF=$(PART_A0_SPEF) BMOD_ECO_SDCS='$(PART_SDCS)' \
 	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_PART_RESULTS) BMOD_ECO_STEM=7_eco
 	$(ECO_PART_ORFS) do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(ECO_PART_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(ECO_PART_ORFS))
 	cp $(ECO_PART_RESULTS)/6_final.gds $(ECO_PART_RESULTS)/7_eco.gds
 	grep "^figure" $(ECO_PART)/logs/asap7/bmod_partition/a0/7_eco.log
 	cp $< $@
@@ -72,7 +72,7 @@ $(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
 	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_TOP_RESULTS) BMOD_ECO_STEM=7_eco \
 	  BMOD_ECO_CLOCK_PORT=clk
 	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(ECO_TOP_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS))
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/7_eco.gds
 	grep "^figure" $(ECO_TOP)/logs/asap7/tandil_bmod/a0/7_eco.log
 	cp $< $@
@@ -110,7 +110,7 @@ $(B0_PART)/b0.done: $(B0_PART)/b0.key
 	  BMOD_ECO_SPEF=$(B0_PART_RESULTS)/7_b0_1.spef BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' BMOD_ECO_REPAIR=none \
 	  BMOD_ECO_SETUP_FLOORS=signoff/bmod_partition_b0.toml BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_PART_ORFS) do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(B0_PART_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(B0_PART_ORFS))
 	cp $(B0_PART_RESULTS)/6_final.gds $(B0_PART_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0.log
 	cp $< $@
@@ -200,7 +200,7 @@ $(B0_TOP)/b0.done: $(B0_TOP)/b0.key
 	  $(B0_TOP_TYPICAL) BMOD_ECO_START=$(B0_TOP_RESULTS)/7_b0_2.odb BMOD_ECO_SPEF=$(B0_TOP_RESULTS)/7_b0_2.spef \
 	  BMOD_ECO_RESULTS=$(B0_TOP_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_TOP_ORFS) do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(B0_TOP_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(B0_TOP_ORFS))
 	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_RESULTS)/7_b0.gds
 	grep "^figure" $(B0_TOP)/logs/asap7/tandil_bmod/b0/7_b0.log
 	cp $< $@
@@ -260,21 +260,23 @@ count-untimed-bad:
 	grep "^untimed" $(UNTIMED)/partition/bad_shift.log
 
 # GDS WITHOUT DATES
-# The partition's GDS is streamed a second time from its final database in a folder of its own,
-# and must come out byte for byte. The stream as ORFS writes it, with dates, must differ from the
-# final GDS in the dates of BGNLIB and BGNSTR alone.
+# The partition's final GDS is streamed again from its final database, once as ORFS streams it and
+# once without dates, in a folder of its own. The second must equal the final GDS byte for byte,
+# and the first must differ from it in the dates of BGNLIB and BGNSTR alone.
 GDS_REPEAT = build/gds_repeat
+GDS_REPEAT_RESULTS = $(GDS_REPEAT)/results/asap7/bmod_partition/base
 .PHONY: gds-repeat gds-repeat-bad
 gds-repeat: $(PART)/final.done
 	rm -rf $(GDS_REPEAT)
 	mkdir -p $(GDS_REPEAT)
 	cp -r $(PART)/results $(PART)/objects $(GDS_REPEAT)/
-	rm -f $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_*.gds
+	rm -f $(GDS_REPEAT_RESULTS)/6_*.gds
 	$(PART_ORFS) WORK_HOME=$(GDS_REPEAT) DONT_USE_CELLS='$(DONT_USE)' do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
-	sha256sum $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
-	cmp $(PART_RESULTS)/6_final.gds $(GDS_REPEAT)/results/asap7/bmod_partition/base/6_final.gds
-	$(PYTHON) scripts/gds_records.py $(PART_RESULTS)/6_1_merged.gds $(PART_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(PART_ORFS) WORK_HOME=$(GDS_REPEAT) DONT_USE_CELLS='$(DONT_USE)') \
+	  $(GDS_REPEAT_RESULTS)/6_final_no_dates.gds
+	sha256sum $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_RESULTS)/6_final_no_dates.gds
+	cmp $(PART_RESULTS)/6_final.gds $(GDS_REPEAT_RESULTS)/6_final_no_dates.gds
+	$(PYTHON) scripts/gds_records.py $(GDS_REPEAT_RESULTS)/6_1_merged.gds $(PART_RESULTS)/6_final.gds
 
 # The record comparison must reject a GDS with one shape more.
 gds-repeat-bad: $(PART)/final.done

@@ -53,7 +53,7 @@ $(TOP)/final.key: $(TOP)/route.done FORCE
 
 $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
-	$(PYTHON) $(GDS_NO_DATES) $(TOP_RESULTS)/6_final.gds
+	$(call gds_no_dates,$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)')
 	rm -f $(TOP)/final_report.log
 	full=1; for sdc in $(TOP_SDCS); do \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/scripts/top_final_report.tcl \
