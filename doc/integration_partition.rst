@@ -1,14 +1,14 @@
 Integration of the modulator partition
 ======================================
 
-``bmod_partition`` is the hardened modulator of tandil-bmod. The die places it four times, and each instance shapes and tunes four carriers on ``clk`` alone. Every port is a register at its pin, and all 260 signal pins lie on one edge on M5. The partition routes M1 to M5, so M6 and above are the top's, apart from the top's power via stacks that land on the partition's M5 supply pins.
+``bmod_partition`` is the hardened modulator of tandil-bmod. The top places it four times, and each instance shapes and tunes four carriers on ``clk`` alone. Every port is a register at its pin, and all 260 signal pins lie on one edge on M5. The partition routes M1 to M5, so M6 and above are the top's, apart from the top's power via stacks that land on the partition's M5 supply pins.
 
 A0 is the routed partition signed off in run p12. B0 is a scripted ECO on p12's routed database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen. Its figures come from the B0 sign-off run ``bmod_partition_b0`` on p14.
 
 The instances sit as follows in t15's database (orientations as in the specification, Placement):
 
 ========  ===========  ==============  ===============
-instance  orientation  pin edge (die)  lower left (um)
+instance  orientation  pin edge (top)  lower left (um)
 ========  ===========  ==============  ===============
 u_part0   R0           south           1.08, 144.96
 u_part1   R0           south           133.92, 144.96
@@ -132,7 +132,7 @@ group (west to east in R0)                   order       x (um)
 ``smp_i``, ``smp_q``, ``smp_valid``          228 to 260  103.692 to 117.900
 ===========================================  ==========  ==================
 
-In the die ``u_part2`` (MY) reverses this order west to east, and ``u_part3`` (MX) faces its pins north, toward the spine. B0 freezes pins and pin order, so the list stands for B0. No pin list has been written from the B0 database to confirm it.
+In the top ``u_part2`` (MY) reverses this order west to east, and ``u_part3`` (MX) faces its pins north, toward the spine. B0 freezes pins and pin order, so the list stands for B0. No pin list has been written from the B0 database to confirm it.
 
 Figures by revision
 -------------------

@@ -1,7 +1,7 @@
 Integration of the top level
 ============================
 
-``tandil_bmod`` is the die of tandil-bmod. Its L outline has a bounding box of 416.88 x 265.92 um in t15, with the DAC interface in the southeast notch. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
+``tandil_bmod`` is the hard block of tandil-bmod that the transmitter chip places beside its DAC interface block. Its L outline has a bounding box of 416.88 x 265.92 um in t15, and the DAC interface block sits in the southeast notch, facing the sample pins on the notch's inner edges. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
 
 A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t19, on the third round of the top's B0 ECO (its third attempt; t17 was the first).
 
@@ -85,7 +85,7 @@ t15's record gives the tree by these errors and skews. It does not give the top'
 Power and IR drop
 -----------------
 
-The top is fed from a bump array on M9, 32 VDD and 32 VSS pads of 16 um at a 50 um pitch per rail. Sign-off takes a feed point every 2 um along each M9 strap of the pad's net under the pad, 592 on VDD and 600 on VSS, which ``flow/scripts/power_sources.py`` writes into the ``[power]`` tables of ``signoff/tandil_bmod.toml`` and ``signoff/tandil_bmod_b0.toml`` from the top's outline. M9 straps (2.0 um at 6.0 um per rail) and M8 straps (1.5 um at 5.54 um per rail) cover the die, and via stacks through M7 and M6 land on the midpoint of every partition supply pin and every 5.54 um along it (see the specification, Power grid). Sign-off draws each partition's current at the midpoints of its M5 pins. The top's share of the 3% static drop at TT is 2.0% (14 mV), and the partition's drop adds to it at the pins.
+The top is fed from a bump array on M9, 32 VDD and 32 VSS pads of 16 um at a 50 um pitch per rail. Sign-off takes a feed point every 2 um along each M9 strap of the pad's net under the pad, 592 on VDD and 600 on VSS, which ``flow/scripts/power_sources.py`` writes into the ``[power]`` tables of ``signoff/tandil_bmod.toml`` and ``signoff/tandil_bmod_b0.toml`` from the top's outline. M9 straps (2.0 um at 6.0 um per rail) and M8 straps (1.5 um at 5.54 um per rail) cover the block, and via stacks through M7 and M6 land on the midpoint of every partition supply pin and every 5.54 um along it (see the specification, Power grid). Sign-off draws each partition's current at the midpoints of its M5 pins. The top's share of the 3% static drop at TT is 2.0% (14 mV), and the partition's drop adds to it at the pins.
 
 ===========  ======================================================  ===
 figure       value                                                   run

@@ -1,7 +1,7 @@
 tandil-bmod specification
 =========================
 
-tandil-bmod is the multi-carrier MF-TDMA burst modulator bank of a return-link satellite transmitter. It shapes, tunes and combines 16 carriers of equal width into one complex baseband stream of 1.0625 GS/s for the DAC interface. Four identical hardened partitions (``bmod_partition``, instances ``u_part0`` to ``u_part3``) each serve four carriers by time multiplexing. The top (``tandil_bmod``) holds the stream router, the AHB-Lite slave and its bridge to the core clock, the frame plan, the sequencer and the 16-channel polyphase synthesis channelizer.
+tandil-bmod is the multi-carrier MF-TDMA burst modulator bank of a return-link satellite transmitter. It shapes, tunes and combines 16 carriers of equal width into one complex baseband stream of 1.0625 GS/s for the DAC interface. Four identical hardened partitions (``bmod_partition``, instances ``u_part0`` to ``u_part3``) each serve four carriers by time multiplexing. The top (``tandil_bmod``) is a hard block of the transmitter chip, placed beside the chip's DAC interface block, which sits in the notch of its L outline. It holds the stream router, the AHB-Lite slave and its bridge to the core clock, the frame plan, the sequencer and the 16-channel polyphase synthesis channelizer.
 
 Ports, registers and the order of requests that meet on one resource are given in "Interface of tandil-bmod". This document gives the architecture, the arithmetic, the timing of the carrier sequence and the physical plan. We build it in ASAP7 with OpenROAD-flow-scripts.
 
@@ -448,7 +448,7 @@ The top outline is an L. Its bounding box is W x H, and the southeast quarter (W
 Sizes
 ~~~~~
 
-A partition holds about 4,100 um² of cells after scan, tree and repair (26,000 cells at about 0.158 um² each) and 3,160 um² of SRAM. At 52% utilization its side is P = sqrt(7,260 / 0.52) = 118 um. A channel (between two partitions, or between a partition and the die edge) is at most 12 um wide, and the two channels in the north row are c = 12 um. The east strip is e = 30 um wide in the first cut, which fits the two plan SRAMs (16.72 x 42 um each, stacked), the slave and the bridge.
+A partition holds about 4,100 um² of cells after scan, tree and repair (26,000 cells at about 0.158 um² each) and 3,160 um² of SRAM. At 52% utilization its side is P = sqrt(7,260 / 0.52) = 118 um. A channel (between two partitions, or between a partition and the block's edge) is at most 12 um wide, and the two channels in the north row are c = 12 um. The east strip is e = 30 um wide in the first cut, which fits the two plan SRAMs (16.72 x 42 um each, stacked), the slave and the bridge.
 
 .. list-table::
    :header-rows: 1
@@ -548,25 +548,38 @@ Pins
 
    * - pins
      - edge
+     - layer
      - place
    * - ``s_axis_*``
      - west
-     - at the spine (y 130 to 142)
-   * - ``frame_strobe``, ``frame_start``, ``clk``, ``rst_n``
+     - M4
+     - at the spine (y 134 to 144)
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
      - north
-     - over the P0-P1 channel (x 118 to 130), which lines up with the channel between P3 and the hub
+     - M7
+     - over the P0-P1 channel (x 124.5 to 132)
+   * - ``frame_start``, ``frame_strobe``
+     - north
+     - M7
+     - at the west end of the east strip (x 387), ahead of the AHB pins
    * - ``ahb_*``, ``hclk``
      - north
-     - over the east strip (x 378 to 408)
-   * - ``scan_*``, ``test_mode``
-     - north
-     - over the P1-P2 channel (x 248 to 260)
-   * - ``dac_i``, ``dac_valid``
-     - notch top edge
-     - next to the inner corner
+     - M7
+     - over the east strip (x 387.7 to 413.7)
+   * - ``dac_valid``, ``dac_i``
+     - notch west edge (x 208.44)
+     - M4
+     - from the inner corner down (y 132 to 122.7)
    * - ``dac_q``
-     - notch west edge
-     - next to the inner corner
+     - notch north edge (y 132.96)
+     - M5
+     - from the inner corner east (x 209.4 to 218.1)
+
+``doc/pins/tandil_bmod.pins`` lists every pin with its layer and place. The layout moved three groups from the first plan:
+
+- The strobe pins stand over the east strip, beside the sequencer, and no longer with ``clk`` and ``rst_n`` over the P0-P1 channel. There their pin registers pulled the sequencer's decision logic away from its state, and the one-cycle loop on ``u_sequencer.running`` crossed the block and missed setup by 16.7 ps (t12).
+- The scan and test pins stand with ``clk`` and ``rst_n`` over the P0-P1 channel, the hub's west end, and not over the P1-P2 channel. The control and test pins form one group there, so that their pin registers can sit in the channel under them.
+- ``dac_i`` and ``dac_valid`` run down the notch's west edge and ``dac_q`` along its north edge, the other way round from the first plan. Both buses still start at the inner corner, next to the DAC registers in the hub's northeast corner, so the wires to the DAC interface are as long as planned.
 
 The north row covers the north edge except for the channels and the east strip, and a pin register must sit within 20 um of its pin, so the north pins are placed over the channels and the east strip.
 
@@ -607,7 +620,7 @@ Power grid
 
 The partition grid is M1/M2 followpins and M5 straps (0.12 um wide, a VDD and VSS pair every 5.4 um). Its supply pins are the M5 straps, and the SRAMs' M4 rails are reached from the M5 straps that cross them.
 
-The top is fed from a bump array on M9 at a 50 um pitch per rail. The rows are 50 um apart, one of them on the north partitions' centre line (y = 205.44 um), so they lie at y = 55.44 to 255.44 um. Along a row VDD and VSS alternate every 25 um from x = 21 um, and they swap from one row to the next. A bump is a 16 um pad, and a pad that does not fit on the die is left out, which leaves 32 pads per rail. Sign-off takes the bumps as power sources, a feed point every 2 um along each M9 strap of the pad's net under the pad (16 to 24 points per pad).
+The top is fed from a bump array on M9 at a 50 um pitch per rail. The rows are 50 um apart, one of them on the north partitions' centre line (y = 205.44 um), so they lie at y = 55.44 to 255.44 um. Along a row VDD and VSS alternate every 25 um from x = 21 um, and they swap from one row to the next. A bump is a 16 um pad, and a pad that does not fit on the block is left out, which leaves 32 pads per rail. Sign-off takes the bumps as power sources, a feed point every 2 um along each M9 strap of the pad's net under the pad (16 to 24 points per pad).
 
 The top grid has these layers:
 
@@ -630,17 +643,17 @@ The top grid has these layers:
      - over the partitions
      - 0.544 um, one beside every partition supply pin
    * - M8
-     - whole die
+     - whole block
      - 1.5 um, 5.54 um pitch per rail, VDD on both partition rows' centre lines (y = 72.48 and 205.44 um)
    * - M9
-     - whole die
+     - whole block
      - 2.0 um, 6.0 um pitch per rail, the top's supply pins
 
 The 5.54 um M8 pitch is 1/24 of the 132.96 um between the two centre lines. Sign-off draws each partition's current at one node, tied to the midpoint of every M5 supply pin, and the midpoints lie on the partition's centre line. So the via stacks land on the pins at their midpoints: VDD on the centre line itself and VSS on the two rows beside it, since the two nets cannot share an M6 row. The other stacks sit every 5.54 um per rail along each pin and feed the partition's own cells. All rows are symmetric about the centre line, so every orientation (R0, R0, MY, MX) lands on the same points of the partition's pins. These points, 462 on VDD and 528 on VSS, are the partition's power sources in sign-off. Each pin has its own M7 strap on the side away from the other net's pin, which is the only part of the grid that changes with the orientation.
 
 The M6 landing pads are 0.544 um tall over the partitions and 0.60 um in the top's own stacks, under the 0.64 um maximum of M6. V6 and V7 cuts are placed at a 0.078 um pitch and V8 cuts at 0.114 um, which keeps the cuts at least 45 nm and 57 nm apart. Over a partition the grid takes 24% of the M6 tracks and 24% of the M7 tracks, which leaves three quarters of both layers to the top's buses.
 
-The static drop is limited to 3% per rail at the typical corner (0.7 V), which is 21 mV. The partition's drop and the top's drop add at the partition's pins, so the budget is shared out between the levels. The top carries the current of the whole die from the bumps through M9, M8 and the via stacks, while a partition carries only its own over short M5 straps, so the split is:
+The static drop is limited to 3% per rail at the typical corner (0.7 V), which is 21 mV. The partition's drop and the top's drop add at the partition's pins, so the budget is shared out between the levels. The top carries the current of the whole block from the bumps through M9, M8 and the via stacks, while a partition carries only its own over short M5 straps, so the split is:
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +712,7 @@ The top's 14 mV is divided along the path from a bump to a partition as shown be
 
 In t12 nearly all of the drop was the pins' own M5 between the nearest stack, up to 7.4 um away, and the midpoint. With stacks at the midpoints the north partitions are at 4.5 to 4.7 mV on VDD and 7.2 to 7.9 mV on VSS. P3 is the worst, because its centre line lies 17 um from the nearest bump row. The split differs from one partition to another. P2's VDD path, for example, puts 4.1 mV into the stacks under a bump and 0.4 mV into the mesh. The VSS stacks stand 0.712 um off the midpoint, which costs VSS up to 3.0 mV of M5.
 
-The top's own cells take the same mesh share, and the last two shares (6.5 mV) go to their eight-cut stacks, M5 straps and M1/M2 rails. Its standard cells see at most 5.3 mV on either rail in the new grid (7.8 mV VDD and 6.3 mV VSS in t12), of which about 4 mV is mesh and 1.2 mV is straps, vias and rails. The plan SRAMs in the east strip see 8.1 mV on VDD and 7.6 mV on VSS (17.8 and 8.3 mV in t12), of which about 3.7 mV lies in the M5 straps over them, V4 and their own M4 rails. The worst points of the die are then 8.1 mV (1.16%) on VDD at a plan SRAM and 9.7 mV (1.38%) on VSS at P3.
+The top's own cells take the same mesh share, and the last two shares (6.5 mV) go to their eight-cut stacks, M5 straps and M1/M2 rails. Its standard cells see at most 5.3 mV on either rail in the new grid (7.8 mV VDD and 6.3 mV VSS in t12), of which about 4 mV is mesh and 1.2 mV is straps, vias and rails. The plan SRAMs in the east strip see 8.1 mV on VDD and 7.6 mV on VSS (17.8 and 8.3 mV in t12), of which about 3.7 mV lies in the M5 straps over them, V4 and their own M4 rails. The worst points of the block are then 8.1 mV (1.16%) on VDD at a plan SRAM and 9.7 mV (1.38%) on VSS at P3.
 
 The partition's 7 mV are divided into 3 mV along the M5 pins between stacks, 3 mV in the SRAMs' M4 rails and the cells' rails, and 1 mV of margin. A sign-off run of the partition's ir check on p11's database, fed at the 990 stack points, gives 3.07 mV on VDD (0.44%) and 3.03 mV on VSS (0.43%), against 2.77 mV (0.40%) when p11 was fed along its whole pins. Our own run, which ties each feed point to its nearest grid node, gives 4.45 mV and 5.00 mV, with the worst at the table SRAM. Only one M5 pair crosses that SRAM, so its 7.2 mA (5.0 mW in p11's power figures) runs along one pin per rail, which gives 2.1 mV of M5, 1.4 mV of V4 and 0.9 mV of its M4 rails on VDD.
 
@@ -727,7 +740,7 @@ SRAM power is taken as 3 mW per 256x64 and 2 mW per 256x32. At 0.7 V:
      - 62 mW
      - 88.6 mA
 
-With 32 bumps per rail the SRAMs alone draw about 2.8 mA per bump. At t12's power of 198.45 mW the whole die draws 283 mA, 8.9 mA per bump on average, and each partition 58 mA (40.68 mW).
+With 32 bumps per rail the SRAMs alone draw about 2.8 mA per bump. At t12's power of 198.45 mW the whole block draws 283 mA, 8.9 mA per bump on average, and each partition 58 mA (40.68 mW).
 
 Sizes, margins and timing budgets
 ---------------------------------
@@ -757,7 +770,7 @@ Cells
 
 ``SPAN`` sets most of the partition's size. The RTL is written for 12, 16 or 20, and ``SPAN`` was set once, at the first synthesis, to the value that brings the partition nearest 26,000 cells. The flow's synthesis gave 28,235 cells at 16 (run p04's netlist) and 26,475 at 12 (run p07's), so ``SPAN`` is 12.
 
-The top's own logic came out at 34,373 cells (run t04's netlist), well over the planned 20,000. The channelizer alone is about 28,300 cells in a unit synthesis: the eight polyphase multipliers take about 1,450 cells each, the 1,728-flop branch history and the transform take most of the rest. We correct the planned size of the top's own logic to 34,400 cells. The locked cell limit of 40,000 still holds it, and the hub keeps room for it (see Floorplan). The partition outline follows for 52% utilization, the top outline follows from P, and the die area joins the limits at RTL freeze.
+The top's own logic came out at 34,373 cells (run t04's netlist), well over the planned 20,000. The channelizer alone is about 28,300 cells in a unit synthesis: the eight polyphase multipliers take about 1,450 cells each, the 1,728-flop branch history and the transform take most of the rest. We correct the planned size of the top's own logic to 34,400 cells. The locked cell limit of 40,000 still holds it, and the hub keeps room for it (see Floorplan). The partition outline follows for 52% utilization, the top outline follows from P, and the block's area joins the limits at RTL freeze.
 
 Timing budgets
 ~~~~~~~~~~~~~~

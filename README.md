@@ -38,7 +38,7 @@ Figures are the sign-off runs' unless the last column names a script. The A0 fig
 | partition port registers against the top's | within 30 ps | at most 23.1 ps (`u_part2`, SS) and 16.4 ps (FF); B0 23.3 ps and 16.5 ps | t16, t19, `scripts/flat_timing.py` |
 | SLVT share | at most 28% | A0: partition 1.22%, top 1.4%; B0: partition 1.45%, top 1.57% | t18, t16, p14, t19, `scripts/check_targets.py` |
 | hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.3% before the ECO's 230 (B0 3.64%) | t18, t15, p14, t19, `scripts/check_targets.py` |
-| partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 die | p12, t18, `scripts/check_targets.py` |
+| partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 outline | p12, t18, `scripts/check_targets.py` |
 | top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, `scripts/check_targets.py` |
 | B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.17% | t18, t16, `scripts/check_b0_delta.py` |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps (B0 the same) | p12, p14, t16, t19 |
