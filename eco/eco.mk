@@ -268,7 +268,7 @@ GDS_REPEAT_RESULTS = $(GDS_REPEAT)/results/asap7/bmod_partition/base
 .PHONY: gds-repeat gds-repeat-bad
 gds-repeat: $(PART)/final.done
 	rm -rf $(GDS_REPEAT)
-	mkdir -p $(GDS_REPEAT)
+	mkdir -p $(GDS_REPEAT)/logs/asap7/bmod_partition/base
 	cp -r $(PART)/results $(PART)/objects $(GDS_REPEAT)/
 	rm -f $(GDS_REPEAT_RESULTS)/6_*.gds
 	$(PART_ORFS) WORK_HOME=$(GDS_REPEAT) DONT_USE_CELLS='$(DONT_USE)' do-gds
