@@ -295,3 +295,4 @@ signoff:
 ci:
 	bash scripts/ci_steps.sh
 include eco/eco.mk
+include flow/top/views.mk

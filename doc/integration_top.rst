@@ -21,7 +21,7 @@ SDCs                             the A0 func and shift SDCs        both B0 SDCs 
 sign-off run                     ``build/signoff/top``             ``build/signoff/tandil_bmod_b0``
 ===============================  ================================  ============================================
 
-``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top is the die, so it hands off no LEF or Liberty of its own. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
+``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top's own views are written by ``make top-views`` (``flow/top/views.mk``) into ``build/views/top/A0``: a LEF whose boundary is the L (an OVERLAP polygon, with obstructions on M1 to M9 over the L alone, so that the notch stays free for the DAC interface block), every signal pin on its layer and place, and the M9 straps, where the bumps land, as supply pins; and Liberty at slow, typical and fast with the clock pins' insertion delay. ``scripts/check_top_views.py`` compares the LEF with the database and the pin order. The views carry no derates, so their clk port arcs are up to 47 ps more optimistic than the sign-off run's derated paths at SS (``doc/views/tandil_bmod_a0_port_arcs.txt``, t20). They are not yet in the hand-off manifest, and the B0 views wait for the top's B0 database. The top's clock insertion to its port registers in t20, from the pin without its driver, is 472 to 500 ps (mean 482 ps) at SS, 363 to 386 ps (371 ps) at TT and 300 to 320 ps (307 ps) at FF on ``clk``, and 59 to 66 ps, 45 to 50 ps and 37 to 41 ps on ``hclk``. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
 
 The top reads the partition only through its views, never through its RTL, and synthesis keeps it as a black box. The flow loads the slow and fast views together with the partition's LEF, and sign-off loads all three (slow, typical and fast for SS, TT and FF) from the ``bmod_partition`` macro entry of its configuration. At A0 these are the views in ``build/partition/abstract``. At B0 they are the views in ``build/b0/partition/abstract``, and ``signoff/tandil_bmod_b0.toml`` also reads the partition's B0 sign-off report. The partition's views and how they are written are in the partition's integration note.
 
