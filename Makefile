@@ -296,3 +296,4 @@ ci:
 	bash scripts/ci_steps.sh
 include eco/eco.mk
 include flow/top/views.mk
+include flow/standalone_sdc.mk

@@ -288,8 +288,11 @@ gds-repeat-bad: $(PART)/final.done
 # Each level and revision is gathered into build/handoff/LEVEL/REVISION from its build and its
 # sign-off run, and doc/handoff_manifest.csv lists every file. A B0 SDC reads its A0 SDC, so
 # both go along. The top's clock attachment reads each view's port-register latency, so the
-# .ports files travel with the Liberty views. The top is the die, so it hands off no LEF or
-# Liberty of its own.
+# .ports files travel with the Liberty views. The top is a hard block of the transmitter chip, so
+# it hands off its own LEF and Liberty per corner (flow/top/views.mk) with their port-arc
+# comparison and clock insertion delays. Each level and revision also hands off its SDCs with the
+# budgets resolved, one per mode and corner, for a timer without the sign-off command
+# (flow/standalone_sdc.mk).
 HANDOFF = build/handoff
 HANDOFF_MANIFEST ?= doc/handoff_manifest.csv
 HANDOFF_LEVELS ?= partition top
@@ -303,33 +306,41 @@ handoff_libs = $(foreach corner,slow typical fast,bmod_partition_$(corner).lib=$
   bmod_partition_$(corner).ports=$(1)/bmod_partition_$(corner).ports)
 handoff_sdcs = $(foreach sdc,$(1),$(notdir $(sdc))=$(sdc))
 
+handoff_standalone = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  $(1)_$(mode)_$(corner).sdc=$(STANDALONE)/sdc/$(2)/$(1)_$(mode)_$(corner).sdc))
+handoff_top_views = tandil_bmod.lef=$(VIEWS)/$(1)/tandil_bmod.lef \
+  $(foreach corner,slow typical fast,tandil_bmod_$(corner).lib=$(VIEWS)/$(1)/tandil_bmod_$(corner).lib) \
+  tandil_bmod_clock_insertion.txt=$(VIEWS)/$(1)/clock_insertion.txt tandil_bmod_port_arcs.txt=$(VIEWS)/$(1)/port_arcs.txt
+
 HANDOFF_NEEDS = $(if $(filter partition,$(HANDOFF_LEVELS)),$(B0_PART)/abstract.done) \
-  $(if $(filter top,$(HANDOFF_LEVELS)),$(B0_TOP)/b0.done)
+  $(if $(filter top,$(HANDOFF_LEVELS)),$(B0_TOP)/b0.done top-views)
 
 .PHONY: handoff a0-baseline pin-order
 handoff: $(HANDOFF_NEEDS)
 	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory standalone-sdc STANDALONE_RUNS='$(foreach level,$(HANDOFF_LEVELS),$(level)/A0 $(level)/B0)'
 ifneq ($(filter partition,$(HANDOFF_LEVELS)),)
 	$(HANDOFF_COPY) --level partition --revision A0 --run $(A0_PART_RUN) \
 	  bmod_partition.odb=$(PART_RESULTS)/6_final.odb bmod_partition.gds=$(PART_RESULTS)/6_final.gds \
 	  bmod_partition.v=$(PART_RESULTS)/6_final.v bmod_partition.lef=$(A0_PART_VIEWS)/bmod_partition.lef \
 	  $(call handoff_libs,$(A0_PART_VIEWS)) $(call handoff_spefs,bmod_partition,$(A0_PART_RUN)) \
-	  $(call handoff_sdcs,$(PART_SDCS))
+	  $(call handoff_sdcs,$(PART_SDCS)) $(call handoff_standalone,bmod_partition,partition/A0)
 	$(HANDOFF_COPY) --level partition --revision B0 --run $(B0_PART_RUN) \
 	  bmod_partition.odb=$(B0_PART_RESULTS)/7_b0.odb bmod_partition.gds=$(B0_PART_RESULTS)/7_b0.gds \
 	  bmod_partition.v=$(B0_PART_RESULTS)/7_b0.v bmod_partition.lef=$(B0_PART)/abstract/bmod_partition.lef \
 	  $(call handoff_libs,$(B0_PART)/abstract) $(call handoff_spefs,bmod_partition,$(B0_PART_RUN)) \
-	  $(call handoff_sdcs,$(B0_PART_B0_SDCS) $(PART_SDCS))
+	  $(call handoff_sdcs,$(B0_PART_B0_SDCS) $(PART_SDCS)) $(call handoff_standalone,bmod_partition_b0,partition/B0)
 endif
 ifneq ($(filter top,$(HANDOFF_LEVELS)),)
 	$(HANDOFF_COPY) --level top --revision A0 --run $(A0_TOP_RUN) \
 	  tandil_bmod.odb=$(TOP_A0_ODB) tandil_bmod.gds=$(ECO_TOP_RESULTS)/7_eco.gds \
 	  tandil_bmod.v=$(ECO_TOP_RESULTS)/7_eco.v $(call handoff_spefs,tandil_bmod,$(A0_TOP_RUN)) \
-	  $(call handoff_sdcs,$(TOP_SDCS))
+	  $(call handoff_sdcs,$(TOP_SDCS)) $(call handoff_standalone,tandil_bmod,top/A0) $(call handoff_top_views,A0)
 	$(HANDOFF_COPY) --level top --revision B0 --run $(B0_TOP_RUN) \
 	  tandil_bmod.odb=$(B0_TOP_RESULTS)/7_b0.odb tandil_bmod.gds=$(B0_TOP_RESULTS)/7_b0.gds \
 	  tandil_bmod.v=$(B0_TOP_RESULTS)/7_b0.v $(call handoff_spefs,tandil_bmod,$(B0_TOP_RUN)) \
-	  $(call handoff_sdcs,$(B0_TOP_B0_SDCS) $(TOP_SDCS))
+	  $(call handoff_sdcs,$(B0_TOP_B0_SDCS) $(TOP_SDCS)) $(call handoff_standalone,tandil_bmod_b0,top/B0) \
+	  $(call handoff_top_views,B0)
 endif
 	$(PYTHON) scripts/handoff_manifest.py manifest $(HANDOFF) $(HANDOFF_MANIFEST)
 
