@@ -33,10 +33,12 @@ hand-off file                        A0 source                               B0 
 ``bmod_partition_fast.lib`` (FF)     ``build/partition/abstract``            ``build/b0/partition/abstract``
 ``bmod_partition_{SS,TT,FF}.spef``   ``build/signoff/partition/parasitics``  ``build/signoff/bmod_partition_b0/parasitics``
 SDCs                                 the A0 func and shift SDCs              both B0 SDCs and the two A0 SDCs they source
+stand-alone SDCs                     ``bmod_partition_{func,shift}_``        ``bmod_partition_b0_{func,shift}_``
+                                     ``{SS,TT,FF}.sdc``                      ``{SS,TT,FF}.sdc``
 sign-off run                         ``build/signoff/partition``             ``build/signoff/bmod_partition_b0``
 ===================================  ======================================  ==============================================
 
-``base`` is ``build/partition/results/asap7/bmod_partition/base`` and ``b0`` is ``build/b0/partition/results/asap7/bmod_partition/b0``. The SPEFs are the sign-off run's own extraction of the same database. The hand-off carries the ``bmod_partition_<corner>.ports`` files that the view sessions write beside each Liberty view, since the top's clock attachment reads the fast and slow ones from the views folder (``BMOD_PARTITION_VIEWS``).
+``base`` is ``build/partition/results/asap7/bmod_partition/base`` and ``b0`` is ``build/b0/partition/results/asap7/bmod_partition/b0``. The SPEFs are the sign-off run's own extraction of the same database. The hand-off carries the ``bmod_partition_<corner>.ports`` files that the view sessions write beside each Liberty view, since the top's clock attachment reads the fast and slow ones from the views folder (``BMOD_PARTITION_VIEWS``). The stand-alone SDCs resolve every port budget to the register that the sign-off run chose at that corner, for a timer without the sign-off command; the top's integration note says how they are written and checked.
 
 The views are written by ``flow/scripts/write_abstract.tcl``, one corner a session (slow, typical, fast). Each session loads only its own corner's libraries, because with several corners loaded the fast view took the slow clock-to-output. A session reads the routed database with its extraction, propagates the clock with zero source latency so that the arcs carry the partition's tree, and reads the functional SDC of its revision without driving cells, which ``write_timing_model`` would count into every arc. Case analysis on ``scan_en`` and ``test_mode`` is removed, so the views keep their scan arcs and the top can time its lockup latches in shift. The LEF is written in the slow session (``write_abstract_lef -bloat_occupied_layers``). A0 views come from the routed database only when the route exists as make starts, so ``make signoff`` runs ``make final-partition`` before ``make abstract-partition``. A view from placement is timed from an ideal clock and the top would then balance the pin with its own registers, which makes the boundary an estimate.
 

@@ -17,12 +17,14 @@ standalone-sdc:
 check-standalone-sdc: standalone-sdc
 	$(PYTHON) scripts/check_standalone_sdc.py --sdcs $(STANDALONE)/sdc $(addprefix --run-set ,$(STANDALONE_RUNS))
 
-# The check must reject a copy of the partition's A0 shift SDC at SS whose input budget is 10 ps later.
+# The check must reject a copy of the partition's A0 shift SDC at SS whose input budget is 10 ps later,
+# on its setup figure: the target passes only then.
 STANDALONE_BAD = $(STANDALONE)/bad/partition/A0/bmod_partition_shift_SS.sdc
 check-standalone-sdc-bad:
 	rm -rf $(STANDALONE)/bad
 	$(PYTHON) scripts/write_standalone_sdc.py --level partition --revision A0 $(STANDALONE)/bad/partition/A0
 	sed -i 's/^set_input_delay {\*}$$outside -max 3000 $$inputs$$/set_input_delay {*}$$outside -max 3010 $$inputs/' $(STANDALONE_BAD)
 	grep -q -- '-max 3010 $$inputs' $(STANDALONE_BAD)
-	$(PYTHON) scripts/check_standalone_sdc.py --sdcs $(STANDALONE)/bad --run-set partition/A0 --mode shift --corner SS \
+	! $(PYTHON) scripts/check_standalone_sdc.py --sdcs $(STANDALONE)/bad --run-set partition/A0 --mode shift --corner SS \
 	  --output $(STANDALONE)/bad/check
+	grep -q '^partition A0 *shift *SS *setup ps .* -10.000  FAIL$$' $(STANDALONE)/bad/check/standalone_sdc.txt

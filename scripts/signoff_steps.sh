@@ -142,12 +142,13 @@ step top_untimed make count-untimed UNTIMED_LEVELS=top
 wait "$partition_pid"
 
 # The top's own views of both revisions and their LEF check, then the stand-alone SDCs of both
-# levels and revisions timed against their sign-off runs; each check must also reject a bad input.
+# levels and revisions timed against their sign-off runs; each -bad target passes only when its
+# check rejects the bad input for the planted reason.
 step top_views make top-views
 step top_views_check make check-top-views
-step top_views_bad must_fail make check-top-views-bad
+step top_views_bad make check-top-views-bad
 step standalone_sdc make check-standalone-sdc
-step standalone_sdc_bad must_fail make check-standalone-sdc-bad
+step standalone_sdc_bad make check-standalone-sdc-bad
 
 # RECORDS
 # The generated files that describe the result (baseline, ECO reports, pin orders). git diff

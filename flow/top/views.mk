@@ -75,11 +75,14 @@ check-top-views: $(foreach revision,$(REVISIONS),$(VIEWS)/$(revision)/lef.done)
 	exit $$status
 
 # The check must reject a copy of the first revision's LEF in which dac_i[0] and dac_i[1] have
-# swapped places.
+# swapped places, and name them: the target passes only then.
 VIEWS_BAD = $(firstword $(REVISIONS))
 check-top-views-bad: $(VIEWS)/$(VIEWS_BAD)/lef.done
 	mkdir -p $(VIEWS)/bad
 	sed -e 's/dac_i\[0\]/@/g' -e 's/dac_i\[1\]/dac_i[0]/g' -e 's/@/dac_i[1]/g' $(VIEWS)/$(VIEWS_BAD)/tandil_bmod.lef \
 	  > $(VIEWS)/bad/tandil_bmod_swapped.lef
-	$(VIEWS_OPENROAD) -python scripts/check_top_views.py --lef $(VIEWS)/bad/tandil_bmod_swapped.lef \
-	  --odb $(VIEWS_ODB_$(VIEWS_BAD)) --pins $(VIEWS_PINS)
+	! $(VIEWS_OPENROAD) -python scripts/check_top_views.py --lef $(VIEWS)/bad/tandil_bmod_swapped.lef \
+	  --odb $(VIEWS_ODB_$(VIEWS_BAD)) --pins $(VIEWS_PINS) > $(VIEWS)/bad/check.log 2>&1
+	cat $(VIEWS)/bad/check.log
+	grep -q 'FAIL .*dac_i\[[01]\]' $(VIEWS)/bad/check.log
+	grep -q 'differences between' $(VIEWS)/bad/check.log
