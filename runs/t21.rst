@@ -1,0 +1,99 @@
+t21: make signoff from an empty build folder for release 1.0.1, and the stand-alone SDCs
+=========================================================================================
+
+t21 started on a machine whose build folder was gone. ``SIGNOFF_FLAGS=--release make signoff`` ran in a clean clone of fb1c650 with an empty build folder (8 threads for the flows, 4 for the partition's lane, 6 for the top's side steps). The commits after fb1c650 change no input of a flow or ECO stage: they add the stand-alone SDCs, the hand-off recipe's new files, their steps in ``scripts/signoff_steps.sh`` and documents. This machine ran the flows about twice as fast as t20's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - partition to GDS, views
+     - ``6_final.odb`` a7fac416 (the A0 baseline), GDS 3106ad46 (t20's dateless stream)
+     - 32 min, 1 min views
+   * - partition A0 release run
+     - ``SIGNOFF PASS bmod_partition: 29 passed``; setup +8.0 ps, hold +7.0 ps, 40.68 mW
+     - 11 min
+   * - partition scan, targets, B0 delta, B0 SDCs, X-propagation
+     - pass; SLVT 1.22% of 30,882 standard cells, hold buffers 3.46%, utilization 53.62%
+     - 2 min
+   * - partition B0 ECO (two rounds, gates opened), views
+     - ``7_b0_1.odb`` d5908e51 (t18's), ``7_b0.odb`` 9a6db328 (p14's)
+     - 31 min
+   * - partition B0 release run
+     - ``SIGNOFF PASS bmod_partition_b0: 30 passed``; setup +19.7 ps, hold +3.6 ps, 40.70 mW, 285 cells changed
+     - 12 min
+   * - partition untimed-register count, GDS repeat, and their bad inputs
+     - pass (table below); the partition's GDS streamed again gives 3106ad46, 134 of 4,562,753 records apart from the dated stream, in their dates only
+     - 9 min
+   * - top to GDS
+     - ``3_place`` 35405167, ``4_cts`` e49e044f, ``5_1_grt`` 064576ea, ``6_final`` 0deced77, the baseline's
+     - 46 min
+   * - top closure ECO
+     - ``7_eco.odb`` ba578c19 (the baseline's), GDS c43a741b (t20's dateless stream)
+     - 20 min
+   * - top A0 release run (beside the B0 ECO)
+     - ``SIGNOFF PASS tandil_bmod: 30 passed``; setup +1.9 ps, hold +3.0 ps, 198.55 mW
+     - 35 min
+   * - top's A0 views (``make top-views check-top-views check-top-views-bad REVISIONS=A0``, by hand at 336bc62 beside the B0 ECO)
+     - LEF check passes (outline of 6 corners, 211 signal pins, supplies, obstructions on M1 to M9), and fails on the swapped ``dac_i[0]``/``dac_i[1]`` copy with 6 differences; port arcs and insertion delays as t20's (``doc/views/tandil_bmod_a0_port_arcs.txt``)
+     - 5 min
+   * - top B0 ECO (three rounds, gates opened)
+     - running when this record was written; the first round's detailed route stopped once on DRT-1231 (``history_re[9][15]``'s SI pin, as in t19) and ran again with that net's wires removed
+     -
+
+Registers without a clock edge
+------------------------------
+
+``make count-untimed`` at the partition, the same at slow, typical and fast (``build/untimed/partition.txt``): every flow and ECO repair session, and the ECO's figures and floors in func, 0 of 4,207 register clock pins untimed; the ECO's figures and floors in shift as the A0 closure ECO runs them 1,672 (first ``u_context.g_carrier[0].active_entry[0]``), with the A0 and the B0 SDCs alike; with the held gates opened, as the B0 rounds run, 0. These are t20's counts.
+
+Stand-alone SDCs
+----------------
+
+``make check-standalone-sdc`` wrote each level and revision's SDCs, one per mode and corner, and timed each in a plain OpenSTA session (``sta``, kit Liberty, the hand-off netlist, the sign-off run's SPEF of that corner, and at the top the partition's views) against the sign-off run of the same revision. Every session read its SDC without a warning. Partition, A0 and B0 (``build/standalone_sdc/check/standalone_sdc.txt``)::
+
+   level     revision mode  corner figure         sign-off  stand-alone  difference  verdict
+   partition A0       func  SS     setup ps          7.980        7.980      +0.000  PASS
+   partition A0       func  SS     hold ps          14.961       14.961      +0.000  PASS
+   partition A0       func  TT     setup ps        169.504      169.504      +0.000  PASS
+   partition A0       func  TT     hold ps          12.843       12.843      +0.000  PASS
+   partition A0       func  FF     setup ps        217.539      217.539      +0.000  PASS
+   partition A0       func  FF     hold ps           7.033        7.033      +0.000  PASS
+   partition A0       shift SS     setup ps       6681.724     6681.724      +0.000  PASS
+   partition A0       shift SS     hold ps          14.961       14.961      +0.000  PASS
+   partition A0       shift TT     setup ps       6768.304     6768.304      +0.000  PASS
+   partition A0       shift TT     hold ps          12.843       12.843      +0.000  PASS
+   partition A0       shift FF     setup ps       6816.339     6816.339      +0.000  PASS
+   partition A0       shift FF     hold ps           7.033        7.033      +0.000  PASS
+   partition B0       func  SS     setup ps         19.748       19.748      +0.000  PASS
+   partition B0       func  SS     hold ps          10.447       10.447      +0.000  PASS
+   partition B0       func  TT     setup ps        188.145      188.145      +0.000  PASS
+   partition B0       func  TT     hold ps           7.401        7.401      +0.000  PASS
+   partition B0       func  FF     setup ps        231.154      231.154      +0.000  PASS
+   partition B0       func  FF     hold ps           3.581        3.581      +0.000  PASS
+   partition B0       shift SS     setup ps       6706.845     6706.845      +0.000  PASS
+   partition B0       shift SS     hold ps          10.447       10.447      +0.000  PASS
+   partition B0       shift TT     setup ps       6786.944     6786.944      +0.000  PASS
+   partition B0       shift TT     hold ps           7.401        7.401      +0.000  PASS
+   partition B0       shift FF     setup ps       6829.953     6829.953      +0.000  PASS
+   partition B0       shift FF     hold ps           3.581        3.581      +0.000  PASS
+
+The count of registers without a clock was 0 in every session, as in the sign-off runs (rows left out above). ``make check-standalone-sdc-bad`` sets the partition's A0 shift input budget at SS 10 ps later, and the check fails it on setup by -10.000 ps, as it must.
+At the top, A0 (``make check-standalone-sdc STANDALONE_RUNS=top/A0``, by hand at 336bc62 once the A0 run had passed)::
+
+   level     revision mode  corner figure         sign-off  stand-alone  difference  verdict
+   top       A0       func  SS     setup ps          1.903        1.903      +0.000  PASS
+   top       A0       func  SS     hold ps           4.494        4.494      +0.000  PASS
+   top       A0       func  TT     setup ps        133.431      133.431      +0.000  PASS
+   top       A0       func  TT     hold ps           6.140        6.140      +0.000  PASS
+   top       A0       func  FF     setup ps        195.445      195.445      +0.000  PASS
+   top       A0       func  FF     hold ps           3.037        3.037      +0.000  PASS
+   top       A0       shift SS     setup ps        165.526      165.526      +0.000  PASS
+   top       A0       shift SS     hold ps           4.494        4.494      +0.000  PASS
+   top       A0       shift TT     setup ps        358.043      358.043      +0.000  PASS
+   top       A0       shift TT     hold ps           6.140        6.140      +0.000  PASS
+   top       A0       shift FF     setup ps        466.227      466.227      +0.000  PASS
+   top       A0       shift FF     hold ps           3.037        3.037      +0.000  PASS
+
+The top's shift SDCs leave the SE pins of its four clock gates free; the partition's, those of its 20.

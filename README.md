@@ -4,6 +4,31 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ![The top by unit after its closure ECO, run t15: router along the west spine, transform, polyphase and rotator under the spine, the hub's control and the plan SRAMs in the east strip, the four partitions in the L outline](runs/t15.png)
 
+## Release 1.0.1
+
+Release 1.0.1 completes the hand-off of release 1.0 for chip integration, with A0's databases unchanged:
+
+- the top is a hard block of the transmitter chip beside the DAC interface block, and hands off its own LEF (the L as its boundary, so the notch stays free for that neighbour) and its Liberty at SS, TT and FF, with the clock insertion delay to its port registers (`make top-views`, `doc/integration_top.rst`);
+- each level and revision hands off its SDCs with the port budgets resolved, one per mode and corner, for a timer without the sign-off command (`make standalone-sdc`; `make check-standalone-sdc` times them against the sign-off runs);
+- every GDS is written without dates, so that one database always gives one sha256 (`make gds-repeat`);
+- the B0 ECO's sessions time every register that sign-off times: the kit's clock gates pass no rising edge in OpenSTA while SE or ENA is held at 1, so the B0 rounds open the held pins (`eco/clock_gates.tcl`), and `make count-untimed` counts the registers that each repair session leaves untimed.
+
+State of release 1.0.1. t21 is `SIGNOFF_FLAGS=--release make signoff` from a clean clone of fb1c650 with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t21.rst`); the commits after fb1c650 change no input of a flow or ECO stage.
+
+| level | revision | state | sign-off run | verdict | run, commit |
+|---|---|---|---|---|---|
+| partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t21 at fb1c650: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
+| partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t21 at fb1c650: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
+| top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +1.9 ps, hold +3.0 ps, 198.55 mW | t21 at fb1c650: `7_eco.odb` ba578c19 (the A0 baseline), GDS c43a741b |
+| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | the B0 rounds with the gates opened were running in t21 | t19's B0 (6f3e165d, SIGNOFF PASS, 31 checks, at 1fa87d8) was built by rounds blind in shift behind the four clock gates |
+| both | A0, B0 | open | the hand-off with both levels' stand-alone SDCs and the top's views (`make handoff`) | waits for the top's B0 | `doc/handoff_manifest.csv` is still t19's |
+
+The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
+
+A sign-off run counts one check more where the locked limits' source is beside the checkout: its `lock` check compares the limits with that source, and is not applicable in a checkout on its own. The counts below are those of a run with the source; a checkout on its own gives one less.
+
+`make signoff` takes longer than one working session. At the pinned thread counts the critical path is the partition's build (about 45 to 80 minutes), the top's build (100 to 115), its closure ECO (40 to 45), the first minutes of the top's A0 run, the top's three B0 rounds (about 3 h 40 min, of which the first round's detailed route and its DRT-1231 retry are about half) and the top's B0 run (45 to 80 minutes): about 9 hours from an empty build folder. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
+
 ## Release 1.0
 
 The release is at 514b901: the code that built the top's B0 in t19 (1fa87d8, with faa8686's empty pending list) and the record of its sign-off run. Later commits add records and documents only. A0 and B0 are signed off at both levels, and `signoff/pending` is empty.
@@ -64,11 +89,13 @@ B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-
 
 Open:
 
-- a clean `make signoff` has not run the top's third B0 round; t19 ran it by hand in t18's build with the recipe's commands, and wrote the B0 stage keys again by their stamp commands (`runs/t19.rst`).
-- the ECO's sessions read the kit's Liberty, whose clock gates carry a `when` condition on the CLK to GCLK fall arc that the sign-off run's copy leaves out; a probe found no clock arrival behind the clock gate `u_channelizer.u_polyphase.g_group[1].u_gate.u_icg` in shift mode, so the registers behind the four clock gates are not timed there by the ECO, and the top's shift floor at TT (whose reference register is behind one) judged nothing. The B0 run times them and passes, with shift TT 12.2 ps above A0's (`runs/t19.rst`, Weaknesses).
+- the top's B0 with the gates opened, its release run, flat timing of B0, the top's B0 scan, target and views checks, its stand-alone SDCs and the hand-off manifest: t21 had not finished the top's B0 rounds when this was written.
+- a clean `make signoff` takes about 9 hours, more than one working session, so it completes only where the build folder outlives the session (its stages are keyed on content and go on from where they stopped); the top's three B0 rounds were not shortened, since their result depends on the router's thread count and on which nets each round routes again.
+- the top's views carry no derates, so their `clk` port arcs are up to 47 ps more optimistic than the sign-off run's derated paths at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20).
 - the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12).
-- the GDS files carry the stream writer's date, so their sha256 changes on every build while the databases' stays.
-- the partition's first B0 round gave p13's figures again in t18, but its database's sha256 (d5908e51) is not p13's (88d0e2b2); the cause was not looked for.
+- the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21), not p13's 88d0e2b2; its second round gives p14's database; the cause of the first difference was not looked for.
+
+Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
 
 `doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
 
@@ -85,6 +112,10 @@ The bench (12 runs) passes bit-exactly against the reference model at both level
 | `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes (t16, t19), and on t19's B0 with p14 with the B0 SDCs; on t17 with p13 it failed at SS in func (-10.4 ps) |
 | `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.17%) |
 | `scripts/check_b0_sdc.py` | the B0 SDCs set 10 ps of hold uncertainty and 110 ps of transition (B3) | passes on all four |
+| `scripts/count_untimed.tcl` | register clock pins that each repair session of the flow and the ECO leaves without a clock edge, per level, mode and corner | 0 in every repair session, and in the B0 rounds' figures and floors with the held gates opened (t20 at both levels, t21 at the partition) |
+| `scripts/gds_records.py` (`make gds-repeat`) | the partition's final database streamed twice gives one sha256, and differs from ORFS's dated stream in the dates alone | passes (t20, t21) |
+| `scripts/check_top_views.py` | the top's LEF against its database and `doc/pins/tandil_bmod.pins`: outline, signal pins, supplies, obstructions | passes on A0 (t20, t21) |
+| `scripts/check_standalone_sdc.py` | each stand-alone SDC in a plain OpenSTA session, without a warning, within 1 ps of the sign-off run's worst setup and hold per mode and corner | passes on the partition's A0 and B0 and the top's A0, each figure 0.000 ps apart (t21) |
 
 Each was seen to fail on a bad input.
 
@@ -113,10 +144,12 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 | `make ci` | the test command (`scripts/ci_steps.sh`): `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the partition, the spectrum check, the partition through placement with its checks and the floorplan check, top synthesis, and `signoff run --early` on both levels; about 15 minutes |
 | `make place-partition`, `make place-top` | synthesis, floorplan and placement of a level |
 | `make abstract-partition`, `make final-top` | the partition to GDS and its per-corner views, the top to GDS |
-| `make signoff` | both levels to GDS, the partition's sign-off run, the top's closure ECO and its sign-off run, every own check below, then the B0 ECOs of both levels and their sign-off runs; hours |
+| `make signoff` | both levels to GDS, the partition's sign-off run, the top's closure ECO and its sign-off run, every own check below, then the B0 ECOs of both levels and their sign-off runs, the top's views, the stand-alone SDCs and the hand-off; about 9 hours from an empty build folder (see Release 1.0.1) |
 | `make eco-top` | the top's closure ECO on its routed database (`eco/eco_repair.tcl`), which reads the parasitics of `signoff run --only parasitics -D layout=build/top/results/asap7/tandil_bmod/base/6_final --out build/signoff/top_routed` |
 | `make b0-partition b0-abstract-partition`, `make b0-top` | the B0 ECO of each level on its A0 layout, and the partition's B0 views |
 | `make handoff`, `make a0-baseline`, `make eco-reports`, `make pin-order` | the hand-off folders and their manifest, the A0 baseline record, the ECO reports in `eco/reports/`, the pin orders in `doc/pins/` |
 | `make check-scan`, `make check-scan-top`, `make flat-timing`, `make check-b0-sdc`, `make check-b0-delta` | the own checks one by one, each with a `-bad` target that must fail |
+| `make count-untimed`, `make gds-repeat`, `make check-top-views`, `make check-standalone-sdc` | the checks added in 1.0.1; each `-bad` target passes only when its check rejects the planted fault |
+| `make top-views`, `make standalone-sdc` | the top's LEF and Liberty per corner (`flow/top/views.mk`), the stand-alone SDCs (`flow/standalone_sdc.mk`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/bmod_const.py rtl/bmod_const_pkg.sv` | regenerates the constant package |
