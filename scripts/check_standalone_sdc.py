@@ -37,6 +37,8 @@ def options():
                         help="level and revision, repeatable (default all four)")
     parser.add_argument("--mode", action="append", choices=MODES, help="repeatable (default both)")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="repeatable (default all three)")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL/REVISION=FOLDER",
+                        help="sign-off run folder of a level and revision (default: its own), repeatable")
     parser.add_argument("--output", type=Path, default=ROOT / "build/standalone_sdc/check")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
@@ -44,7 +46,17 @@ def options():
     args.run_set = args.run_set or [f"{level}/{revision}" for level, revision in RUNS]
     args.mode = args.mode or list(MODES)
     args.corner = args.corner or list(CORNERS)
+    args.runs = {}
+    for item in args.run:
+        name, separator, folder = item.partition("=")
+        if not separator or name not in [f"{level}/{revision}" for level, revision in RUNS] or not folder:
+            parser.error(f"--run {item}: not LEVEL/REVISION=FOLDER")
+        args.runs[tuple(name.split("/"))] = Path(folder)
     return args
+
+
+def run_folder(level, revision, args):
+    return ROOT / args.runs.get((level, revision), RUNS[level, revision]["run"])
 
 
 # SIGN-OFF FIGURES
@@ -176,7 +188,7 @@ puts "standalone done"
 def session(case, args):
     level, revision, mode, corner = case
     entry = RUNS[level, revision]
-    run = ROOT / entry["run"]
+    run = run_folder(level, revision, args)
     timing = run / "timing" / mode / corner
     sdc = args.sdcs / level / revision / written_name(level, revision, mode, corner)
     netlist = ROOT / entry["netlist"]
@@ -248,7 +260,7 @@ def session(case, args):
 
 def compare(case, args):
     level, revision, mode, corner = case
-    run = ROOT / RUNS[level, revision]["run"]
+    run = run_folder(level, revision, args)
     timing = run / "timing" / mode / corner
     rows = []
     try:

@@ -8,8 +8,9 @@ VIEWS_ODB_A0 ?= build/eco/top/results/asap7/tandil_bmod/a0/7_eco.odb
 VIEWS_ODB_B0 ?= build/b0/top/results/asap7/tandil_bmod/b0/7_b0.odb
 VIEWS_PARTITION_A0 ?= build/partition/abstract
 VIEWS_PARTITION_B0 ?= build/b0/partition/abstract
-VIEWS_RUN_A0 ?= build/signoff/top
-VIEWS_RUN_B0 ?= build/signoff/tandil_bmod_b0
+# The sign-off runs are those of the hand-off (eco/eco.mk).
+VIEWS_RUN_A0 ?= $(A0_TOP_RUN)
+VIEWS_RUN_B0 ?= $(B0_TOP_RUN)
 VIEWS_SDC_A0 = flow/top/tandil_bmod_func.sdc
 VIEWS_SDC_B0 = flow/top/tandil_bmod_b0_func.sdc
 VIEWS_SDCS = flow/top/tandil_bmod_func.sdc flow/top/tandil_bmod_b0_func.sdc
