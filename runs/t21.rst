@@ -40,8 +40,21 @@ t21 started on a machine whose build folder was gone. ``SIGNOFF_FLAGS=--release 
      - LEF check passes (outline of 6 corners, 211 signal pins, supplies, obstructions on M1 to M9), and fails on the swapped ``dac_i[0]``/``dac_i[1]`` copy with 6 differences; port arcs and insertion delays as t20's (``doc/views/tandil_bmod_a0_port_arcs.txt``)
      - 5 min
    * - top B0 ECO (three rounds, gates opened)
-     - running when this record was written; the first round's detailed route stopped once on DRT-1231 (``history_re[9][15]``'s SI pin, as in t19) and ran again with that net's wires removed
-     -
+     - round 1 gave t17's figures again (setup -10.4 ps at SS, 11 pins over 110 ps); its detailed route stopped once on DRT-1231 (``history_re[9][15]``'s SI pin, as in t19) and ran again with that net's wires removed. Round 2's floors saw shift TT at 369.9 ps (blind at 754.8 ps in t19) and swapped 7 cells, as in t19; round 3 swapped 11 and routed none again. ``7_b0.odb`` 6f3e165d: t19's B0 database byte for byte, so opening the gates changed no choice; GDS 65dffab8
+     - 80 min (50, 25, 5)
+   * - top B0 release run
+     - ``SIGNOFF PASS tandil_bmod_b0: 31 passed``; setup +4.5 ps, hold +2.1 ps, 198.78 mW, 645 cells changed; its record check passes 18 of 18 items against t19's record
+     - 36 min
+   * - flat timing, A0 and B0, SS and FF, both modes (``scripts/flat_timing.py``)
+     - all pass: A0 setup +1.9 ps, hold +4.5 ps (SS) and +3.0 ps (FF); B0 setup +4.5 ps, hold +3.3 ps (SS) and +3.0 ps (FF); partition insertion against the top's registers at most +23.1 ps (A0) and +23.3 ps (B0) at SS
+     - 10 min
+   * - the top's scan (A0 and B0), targets (A0 and B0) and B0 delta
+     - pass
+     - 4 min
+   * - the top's B0 views and both revisions' LEF check (``make top-views check-top-views check-top-views-bad``, by hand at b91c8fd)
+     - both LEFs pass; the swapped copy fails with 6 differences; B0 port arcs in ``doc/views/tandil_bmod_b0_port_arcs.txt``
+     - 10 min
+TOP_TAIL
 
 Registers without a clock edge
 ------------------------------
@@ -97,3 +110,39 @@ At the top, A0 (``make check-standalone-sdc STANDALONE_RUNS=top/A0``, by hand at
    top       A0       shift FF     hold ps           3.037        3.037      +0.000  PASS
 
 The top's shift SDCs leave the SE pins of its four clock gates free; the partition's, those of its 20.
+
+At the top, B0 (``make check-standalone-sdc STANDALONE_RUNS=top/B0``, by hand at b91c8fd once the B0 run had passed)::
+
+   level     revision mode  corner figure         sign-off  stand-alone  difference  verdict
+   top       B0       func  SS     setup ps          4.519        4.519      +0.000  PASS
+   top       B0       func  SS     hold ps           3.315        3.315      +0.000  PASS
+   top       B0       func  TT     setup ps        140.525      140.525      +0.000  PASS
+   top       B0       func  TT     hold ps           5.483        5.483      +0.000  PASS
+   top       B0       func  FF     setup ps        199.374      199.374      +0.000  PASS
+   top       B0       func  FF     hold ps           2.124        2.124      +0.000  PASS
+   top       B0       shift SS     setup ps        187.340      187.340      +0.000  PASS
+   top       B0       shift SS     hold ps           3.315        3.315      +0.000  PASS
+   top       B0       shift TT     setup ps        370.164      370.164      +0.000  PASS
+   top       B0       shift TT     hold ps           5.483        5.483      +0.000  PASS
+   top       B0       shift FF     setup ps        473.945      473.945      +0.000  PASS
+   top       B0       shift FF     hold ps           2.124        2.124      +0.000  PASS
+
+The stand-alone sessions read the same netlists and SPEFs as the runs, the kit's Liberty files that the runs' copies were made from, and budgets that name the runs' own reference registers. Their agreement to 0.000 ps in shift shows that leaving the clock gates' SE pins free times those registers as the runs do with the pins held.
+
+B0 clock insertion to the port registers, from the pin without its driver (min, mean, max in ps; ``hclk`` as at A0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (103 registers)
+     - ``hclk`` (35 registers)
+   * - SS
+     - 470.0, 479.5, 496.1
+     - 59.1, 62.0, 65.7
+   * - TT
+     - 360.8, 368.9, 383.4
+     - 44.9, 47.2, 50.1
+   * - FF
+     - 297.9, 305.4, 317.8
+     - 36.7, 38.7, 41.2

@@ -20,14 +20,14 @@ State of release 1.0.1. t21 is `SIGNOFF_FLAGS=--release make signoff` from a cle
 | partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t21 at fb1c650: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
 | partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t21 at fb1c650: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
 | top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +1.9 ps, hold +3.0 ps, 198.55 mW | t21 at fb1c650: `7_eco.odb` ba578c19 (the A0 baseline), GDS c43a741b |
-| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | the B0 rounds with the gates opened were running in t21 | t19's B0 (6f3e165d, SIGNOFF PASS, 31 checks, at 1fa87d8) was built by rounds blind in shift behind the four clock gates |
-| both | A0, B0 | open | the hand-off with both levels' stand-alone SDCs and the top's views (`make handoff`) | waits for the top's B0 | `doc/handoff_manifest.csv` is still t19's |
+| top | B0 | closed | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks; setup +4.5 ps, hold +2.1 ps, 198.78 mW, 645 cells changed | t21 at fb1c650: all three rounds with the gates opened gave `7_b0.odb` 6f3e165d, t19's database byte for byte, GDS 65dffab8 |
+| both | A0, B0 | HANDOFF_ROW |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
 A sign-off run counts one check more where the locked limits' source is beside the checkout: its `lock` check compares the limits with that source, and is not applicable in a checkout on its own. The counts below are those of a run with the source; a checkout on its own gives one less.
 
-`make signoff` takes longer than one working session. At the pinned thread counts the critical path is the partition's build (about 45 to 80 minutes), the top's build (100 to 115), its closure ECO (40 to 45), the first minutes of the top's A0 run, the top's three B0 rounds (about 3 h 40 min, of which the first round's detailed route and its DRT-1231 retry are about half) and the top's B0 run (45 to 80 minutes): about 9 hours from an empty build folder. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
+`make signoff`'s critical path at the pinned thread counts is the partition's build, the top's build, its closure ECO, the first minutes of the top's A0 run, the top's three B0 rounds and the top's B0 run, then flat timing, the top's views, the stand-alone SDCs and the hand-off. In t21 these took 32, 46, 20, 5, 80 and 32 minutes, and `make signoff` at fb1c650 (which did not yet have the last three steps) 3 h 58 min from an empty build folder; on the machine of t18 to t20 the same steps took about twice as long (101 minutes for the top's build, 3 h 37 min for the B0 rounds in t19), about 9 hours in all, more than one working session. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
 
 ## Release 1.0
 
@@ -89,9 +89,8 @@ B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-
 
 Open:
 
-- the top's B0 with the gates opened, its release run, flat timing of B0, the top's B0 scan, target and views checks, its stand-alone SDCs and the hand-off manifest: t21 had not finished the top's B0 rounds when this was written.
-- a clean `make signoff` takes about 9 hours, more than one working session, so it completes only where the build folder outlives the session (its stages are keyed on content and go on from where they stopped); the top's three B0 rounds were not shortened, since their result depends on the router's thread count and on which nets each round routes again.
-- the top's views carry no derates, so their `clk` port arcs are up to 47 ps more optimistic than the sign-off run's derated paths at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20).
+- `make signoff` from an empty build folder took 3 h 58 min in t21; on the machine of t18 to t20, which ran the flows about half as fast, its critical path comes to about 9 hours, more than one working session. Its stages are keyed on content, so a run started again in a build folder that outlived its session goes on from where it stopped. The top's three B0 rounds (80 minutes in t21: 50, 25 and 5) were not shortened: their result depends on the router's thread count and on which nets each round routes again, and the first round's DRT-1231 retry (about a third of that round) is the router's own stop on a pin that it did not touch.
+- the top's views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 47 ps at A0 and 50 ps at B0, at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20; `doc/views/tandil_bmod_b0_port_arcs.txt`, t21).
 - the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12).
 - the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21), not p13's 88d0e2b2; its second round gives p14's database; the cause of the first difference was not looked for.
 
