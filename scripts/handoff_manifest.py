@@ -18,12 +18,16 @@ Builds the handoff folders and their manifest. Run from the repository root:
 
 'copy' puts each SOURCE into build/handoff/LEVEL/REVISION under its NAME and
 records where it came from. 'manifest' lists every file of every handoff
-folder with its size, sha256, the sign-off run that judged the revision and
-the commit. A missing source, a sign-off run without report.json or a copy
+folder with its size, sha256 (and, for a SPEF, sha256 without its *DATE
+line), the sign-off run that judged the revision and the commit. A missing source, a sign-off run without report.json or a copy
 whose content differs from its source fails the run.
 """
 
-FIELDS = ("level", "revision", "file", "source", "bytes", "sha256", "run", "verdict", "judged", "commit")
+FIELDS = ("level", "revision", "file", "source", "bytes", "sha256", "sha256_no_date", "run", "verdict", "judged", "commit")
+# The sign-off command's extraction writes the time of the run into each SPEF's header, so a SPEF's
+# sha256 changes with every run while its content stays; sha256_no_date leaves that one line out
+# and is the figure to compare between builds. Other files carry no date and the two agree.
+SPEF_DATE = b"*DATE "
 
 
 def options():
@@ -47,6 +51,22 @@ def sha256(path):
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+def sha256_no_date(path):
+    if not str(path).endswith(".spef"):
+        return sha256(path)
+    digest = hashlib.sha256()
+    dates = 0
+    with open(path, "rb") as stream:
+        for line in stream:
+            if line.startswith(SPEF_DATE) and dates == 0:
+                dates += 1
+                continue
+            digest.update(line)
+    if dates != 1:
+        sys.exit(f"handoff_manifest: {path} has no *DATE line in its header")
     return digest.hexdigest()
 
 
@@ -113,6 +133,7 @@ def manifest(args):
                 "source": entry["source"],
                 "bytes": path.stat().st_size,
                 "sha256": digest,
+                "sha256_no_date": sha256_no_date(path),
                 "run": sources["run"],
                 "verdict": judged.get("verdict", ""),
                 "judged": "input" if digest in inputs else "output" if written else "no",
