@@ -21,7 +21,7 @@ State of release 1.0.1. t21 is `SIGNOFF_FLAGS=--release make signoff` from a cle
 | partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t21 at fb1c650: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
 | top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +1.9 ps, hold +3.0 ps, 198.55 mW | t21 at fb1c650: `7_eco.odb` ba578c19 (the A0 baseline), GDS c43a741b |
 | top | B0 | closed | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks; setup +4.5 ps, hold +2.1 ps, 198.78 mW, 645 cells changed | t21 at fb1c650: all three rounds with the gates opened gave `7_b0.odb` 6f3e165d, t19's database byte for byte, GDS 65dffab8 |
-| both | A0, B0 | HANDOFF_ROW |
+| both | A0, B0 | closed | `make handoff`: both levels and revisions, with the stand-alone SDCs (each within 0.000 ps of its sign-off run in `make check-standalone-sdc`) and the top's LEF and Liberty per corner | `doc/handoff_manifest.csv`, 86 files, every row from a SIGNOFF PASS run | t21's build, recipe and manifest at 54d61ba |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
@@ -95,6 +95,9 @@ Open:
 - the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21), not p13's 88d0e2b2; its second round gives p14's database; the cause of the first difference was not looked for.
 
 Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
+
+- the hand-off manifest of 1.0.1 was written by `make handoff` by hand at 54d61ba in t21's build, after that build's `make signoff` at fb1c650, whose steps did not yet include the top's views, the stand-alone SDCs and the new recipe; a second clean `make signoff` at the release commit, which runs them itself, has not run. Of t19's 50 rows, 34 have the same sha256 in t21, the four GDS differ by their dates (written without dates since t20) and the twelve SPEFs by the `*DATE` line of the sign-off command's extraction; the column `sha256_no_date` leaves that line out, and two extractions of the same A0 databases in t21 agree there at both levels.
+- the key of the top's B0 rounds takes the round 3 setting `TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'` inside double quotes, so the shell expands the make references as empty commands ('not found' on stderr); the key is the same at every run, and is left so that the B0 stages keep their keys.
 
 `doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
 
