@@ -178,3 +178,4 @@ Weaknesses and what was not done
 - ``make signoff`` ran at fb1c650, before the top's views, the stand-alone SDCs and the new hand-off recipe were steps of it; those ran by hand in the same build (rows above). A second clean run at the release commit has not run.
 - The key of the top's B0 rounds takes ``TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'`` inside double quotes in its stamp command, so the shell runs the make references as commands ('not found' on stderr) and keys on empty strings. The key is the same at every run; it was left so that the B0 stages keep their keys.
 - The top's views carry no derates: against the B0 run's derated port paths they differ by up to 50.3 ps (DAC output minimum at SS), against 47 ps at A0.
+- A second ``make signoff`` at ec6d8b5, in the same build folder, skipped the flows by their keys but ran the top's closure ECO again (20 min): the sign-off run's fresh extraction had changed the SPEFs' ``*DATE`` line, and the stage key hashed the whole file. The ECO gave ``7_eco.odb`` ba578c19 and GDS c43a741b again, byte for byte. ``flow/scripts/stamp.py`` now leaves that line out (two SPEFs that differ only there give one key; a SPEF without it fails). The second run was still in the B0 stages when this record was written.

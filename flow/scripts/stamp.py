@@ -4,7 +4,21 @@ Usage: stamp.py KEY_FILE INPUT_FILE... [-- SETTING...]
 """
 import hashlib
 import pathlib
+import re
 import sys
+
+# The sign-off command's extraction writes the time of the run into each SPEF's header, which would
+# start every stage that reads a SPEF again after each sign-off run. The key leaves that line out.
+SPEF_DATE = re.compile(rb"^\*DATE [^\n]*\n", re.M)
+
+
+def content(path):
+    data = path.read_bytes()
+    if path.suffix == ".spef":
+        data, dates = SPEF_DATE.subn(b"", data, count=1)
+        if dates != 1:
+            sys.exit(f"stamp: {path} has no *DATE line in its header")
+    return data
 
 
 def main():
@@ -19,7 +33,7 @@ def main():
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: missing input {name}")
-        digest.update(name.encode() + b"\0" + path.read_bytes() + b"\0")
+        digest.update(name.encode() + b"\0" + content(path) + b"\0")
     for setting in settings:
         digest.update(setting.encode() + b"\0")
     key = digest.hexdigest() + "\n"

@@ -97,6 +97,7 @@ Open:
 Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
 
 - the hand-off manifest of 1.0.1 was written by `make handoff` by hand at 54d61ba in t21's build, after that build's `make signoff` at fb1c650, whose steps did not yet include the top's views, the stand-alone SDCs and the new recipe; a second clean `make signoff` at the release commit, which runs them itself, has not run. Of t19's 50 rows, 34 have the same sha256 in t21, the four GDS differ by their dates (written without dates since t20) and the twelve SPEFs by the `*DATE` line of the sign-off command's extraction; the column `sha256_no_date` leaves that line out, and two extractions of the same A0 databases in t21 agree there at both levels.
+- a stage's content key reads the SPEFs of a sign-off run without their `*DATE` line (`flow/scripts/stamp.py`, from the commit after ec6d8b5). Before that, every sign-off run that extracted again started the ECO stages again: in t21's second `make signoff`, in the same build at ec6d8b5, the closure ECO ran again and gave ba578c19 byte for byte, and the B0 stages were running again when this was written. The change alters the keys of the stages that read SPEFs (closure ECO, B0 rounds, the top's views) once, so a build folder from before it runs them once more.
 - the key of the top's B0 rounds takes the round 3 setting `TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'` inside double quotes, so the shell expands the make references as empty commands ('not found' on stderr); the key is the same at every run, and is left so that the B0 stages keep their keys.
 
 `doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
