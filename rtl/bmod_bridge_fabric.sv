@@ -23,11 +23,22 @@ module bmod_bridge_fabric (
   logic core_up_sync;
 
   bmod_sync #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_status_sync (
     .clk      (hclk),
-    .async_in ({acknowledge, core_idle, core_rst_n}),
-    .sync_out ({acknowledge_sync, idle_sync, core_up_sync})
+    .async_in ({acknowledge, core_idle}),
+    .sync_out ({acknowledge_sync, idle_sync})
+  );
+
+  // CORE RESET
+  // rst_n clears a reset synchronizer on hclk asynchronously, so that a pulse between two hclk
+  // edges is seen too. core_down then holds until the second hclk edge after rst_n rises. Every
+  // register that samples it at the assertion takes either its old or its reset behaviour, and
+  // the next edge sees it settled.
+  bmod_reset_sync u_core_reset_sync (
+    .clk         (hclk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (core_up_sync)
   );
 
   assign core_down = ~core_up_sync;

@@ -23,7 +23,7 @@ module bmod_broadcaster (
   logic [3:0] slot_next;
 
   assign fetch_start = enable & (fetch_first | fetch_next);
-  assign slot_next = (fetch_first || slot == last_slot) ? 4'd0 : slot + 4'd1;
+  assign slot_next = (fetch_first || slot >= last_slot) ? 4'd0 : slot + 4'd1;
   assign slot_zero_start = fetch_start & (slot_next == 4'd0);
   assign shadow_slot_zero = slot == 4'd0;
 

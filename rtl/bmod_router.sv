@@ -34,17 +34,17 @@ module bmod_router (
   end
 
   // SKID BUFFER
-  // Entry 0 is the head and occupied is a thermometer code. Two beats can still arrive after
-  // tready falls (registered tready, then the pin register), so the buffer has three entries.
+  // Entry 0 is the head and occupied is a thermometer code. The head goes onto the queue write
+  // bus in the cycle after it arrives, since each queue keeps 16 words of headroom above its
+  // almost-full level for the beats that are still in flight when tready falls.
   logic [63:0] entry_data [3];
   logic [3:0]  entry_dest [3];
   logic [2:0]  occupied;
   logic [2:0]  occupied_next;
   logic [2:0]  write_entry;
   logic        pop;
-  logic [3:0]  head_next_dest;
 
-  assign pop = occupied[0] & ~almost_full[entry_dest[0]];
+  assign pop = occupied[0];
 
   always_comb begin
     if (pop) begin
@@ -58,12 +58,6 @@ module bmod_router (
       2'b10:   occupied_next = {occupied[1:0], 1'b1};
       default: occupied_next = occupied;
     endcase
-
-    if (pop) begin
-      head_next_dest = occupied[1] ? entry_dest[1] : beat_dest;
-    end else begin
-      head_next_dest = occupied[0] ? entry_dest[0] : beat_dest;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -98,11 +92,13 @@ module bmod_router (
   end
 
   // READY
+  // tready is low while any queue is almost full, so that no accepted beat waits behind another
+  // carrier's queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= stream_enable & ~occupied_next[1] & ~(occupied_next[0] & almost_full[head_next_dest]);
+      s_axis_tready <= stream_enable & ~occupied_next[1] & ~(|almost_full);
     end
   end
 

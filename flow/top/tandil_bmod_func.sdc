@@ -73,10 +73,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
 # CORE RESET
 # rst_n has no clock of its own. Launched on clk, it is a path to every endpoint that it
-# reaches, the fabric side's synchronizer included, and the bound below replaces the budget.
+# reaches, and the bound below replaces the budget.
 set_input_delay {*}$core 0 [get_ports rst_n]
-# rst_n asserts asynchronously into bmod_reset_sync and is released through its two stages,
-# so its path is bounded to one core clock period.
+# rst_n asserts asynchronously into two bmod_reset_sync, the core's on clk and the fabric
+# side's on hclk, and is released through their two stages, so its path is bounded to one
+# core clock period.
 set_max_delay -ignore_clock_latency 941.2 -from [get_ports rst_n]
 # The release is synchronized inside, so no hold check applies to rst_n.
 set_false_path -hold -from [get_ports rst_n]
