@@ -22,6 +22,7 @@ KIND_WINDOW = 0x40
 KIND_FIGURE = 0x50
 KIND_CARRIER = 0x60
 KIND_PIN = 0x70
+KIND_CUTOFF = 0x80
 
 OP_WRITE = 1
 OP_READ = 2
@@ -36,6 +37,7 @@ OP_END = 11
 OP_READ_BYTE = 12
 OP_POLL = 13
 OP_CHECK_RELEASE = 14
+OP_RESET_PULSE = 15
 
 FLAG_ERROR = 0x01
 FLAG_PIPE = 0x02
@@ -50,6 +52,7 @@ BEAT_FILL = 0x1
 BEAT_AFTER_CORE_RESET = 0x2
 BEAT_NOT_BEFORE = 0x4
 BEAT_NO_DEADLINE = 0x8
+BEAT_MAY_WAIT = 0x10          # in bit 64 of the record: may still wait at the pins when the run ends
 
 STROBE_MARKED = 0x1
 STROBE_FLUSH = 0x2
@@ -58,6 +61,7 @@ WINDOW_ZERO = 0x1
 
 ASAP = 0xFFFFFF
 NO_TIME = 0xFFFFF
+NO_CUTOFF = 0xFFFFFF
 
 # AHB TIMING IN CLK CYCLES
 # A core-side access takes 12 to 20 hclk cycles. The testbench fails an access that takes over 64 hclk
@@ -101,6 +105,8 @@ class Stretch:
         self.beats = []                # (carrier, word, earliest, deadline, pre)
         self.end = None
         self.reads = []                # reads whose value the model gives
+        self.counted_beats = []        # positions in beats of the counted carrier's beats
+        self.streams = None            # the carriers' streams when the stretch ends
 
 
 class Case:
@@ -114,11 +120,14 @@ class Case:
         self.stretches = [Stretch()]
         self.segment = -1
         self.cursor = (0, 0, 0)
-        self.streams = [Stream(random.Random(seed * 100 + c)) for c in range(16)]
+        self.new_streams(seed)
         self.plan_contexts = {}        # (bank, slot) -> 16 contexts
         self.table_deferred = set()
         self.timing_dependent = False
         self.alone = None              # stimulus of the partition that the bench drives at its pins
+        self.counted = None            # carrier whose number of accepted beats selects the samples
+        self.cutoffs = []              # (segment, carrier, accepted beats, frame time of the first sample not given)
+        self.planned = []              # later stretches whose carriers must take their symbols as consume() planned
         self.notes = []
 
     @property
@@ -199,14 +208,27 @@ class Case:
     def end(self, at):
         self._op(OP_END, at=at)
         self.stretch.end = at
+        self.stretch.streams = list(self.streams)
 
-    def core_reset(self, at, hold):
-        """Assert rst_n at a cycle, whether or not an access is in flight."""
-        self._op(OP_CORE_RESET, data=hold, at=at)
+    def _next_stretch(self, at, compare_until):
         self.cursor = (at, at, at)
-        self.stretch.end = at
+        self.stretch.end = at if compare_until is None else compare_until
+        self.stretch.streams = list(self.streams)
         self.stretches.append(Stretch())
+
+    def core_reset(self, at, hold, compare_until=None):
+        """Assert rst_n at a cycle, whether or not an access is in flight. compare_until, if given, ends the
+        stretch's samples before the reset."""
+        self._op(OP_CORE_RESET, data=hold, at=at)
+        self._next_stretch(at, compare_until)
         return at + hold
+
+    def reset_pulse(self, at, from_edge_ps, width_ps=600, bound=0, compare_until=None):
+        """rst_n low for width_ps, from_edge_ps after the hclk edge that samples the address phase of the next
+        transfer (negative: before it). bound limits the hclk cycles that an access then waiting on the core
+        may still take."""
+        self._op(OP_RESET_PULSE, data=from_edge_ps & 0xFFFFFFFF, mask=(bound << 16) | width_ps, at=at)
+        self._next_stretch(at, compare_until)
 
     def fabric_reset(self, at, delay, hold):
         self._op(OP_FABRIC_RESET, data=delay, mask=hold, at=at)
@@ -232,7 +254,8 @@ class Case:
             self.write(plan_address(bank, 16 * slot + carrier, high=True), entry >> 32)
 
     def table_words(self):
-        """Stand-in for the setup writes of every table word that the model finds in use."""
+        """Stand-in for the setup writes of the table words that the model finds in use from this stretch on,
+        up to the stretch of the next such stand-in."""
         self._op(0)["table_marker"] = True
         self.stretch.pre.append(("marker", self.ops[-1]))
 
@@ -285,9 +308,14 @@ class Case:
     def restart_stream(self, carrier):
         self.streams[carrier] = Stream(random.Random(self.rng.getrandbits(32)))
 
+    def new_streams(self, seed):
+        self.streams = [Stream(random.Random(seed * 100 + c)) for c in range(16)]
+
     def beat(self, carrier, word, earliest, deadline=None, flags=0):
         if deadline is None:
             flags |= BEAT_NO_DEADLINE
+        if carrier == self.counted:
+            self.stretch.counted_beats.append(len(self.stretch.beats))
         self.beats.append((self.segment, flags, carrier, earliest, deadline if deadline is not None else NO_TIME,
                            word))
         if flags & BEAT_AFTER_CORE_RESET:
@@ -412,7 +440,7 @@ class Alone:
 
 # MODEL RUNS
 
-def run_stretch(case, index, plan, table, variant, full_table=False):
+def run_stretch(case, index, plan, table, variant, full_table=False, left_out=()):
     stretch = case.stretches[index]
     bank = model.Bank(plan, table)
     cycle = PRE_BASE
@@ -431,7 +459,9 @@ def run_stretch(case, index, plan, table, variant, full_table=False):
             bank.host_write(first if variant == 0 else last, op["address"], op["data"])
     for strobe_cycle, marked in stretch.strobes:
         bank.strobe(strobe_cycle, marked)
-    for carrier, word, earliest, deadline, pre in stretch.beats:
+    for position, (carrier, word, earliest, deadline, pre) in enumerate(stretch.beats):
+        if position in left_out:
+            continue
         if pre:
             bank.beat(carrier, word, PRE_BASE, PRE_BASE, PRE_BASE)
         else:
@@ -441,31 +471,42 @@ def run_stretch(case, index, plan, table, variant, full_table=False):
     return bank, pre_cycles
 
 
-def expand_table_marker(case, used):
+def expand_table_markers(case, used_by):
+    """used_by[i]: the table words that stretch i uses."""
     written = set()
     for op in case.ops:
         if op["code"] == OP_WRITE and op["placement"][0] == "pre" and 0x4000 <= op["address"] < 0x6000 \
                 and (op["address"] & 0x7FF) < 0x400:
             written.add(((op["address"] - 0x4000) >> 11, (op["address"] & 0x3FF) >> 2))
-    needed = sorted(used - written - case.table_deferred)
-    for position, op in enumerate(case.ops):
-        if op.get("table_marker"):
-            break
-    else:
-        raise ValueError("no table marker")
-    stretch = case.stretches[0]
-    marker_index = [i for i, (kind, item) in enumerate(stretch.pre) if kind == "marker"][0]
-    new_ops = []
-    new_pre = []
-    for partition, word in needed:
-        op = {"code": OP_WRITE, "address": table_address(partition, word), "data": model.QUARTER_WAVE[word],
-              "mask": 0xFFFFFFFF, "at": None, "flags": 0, "stretch": 0, "placement": ("pre", 0),
-              "model_write": True}
-        new_ops.append(op)
-        new_pre.append(("op", op))
-    case.ops[position:position + 1] = new_ops
-    stretch.pre[marker_index:marker_index + 1] = new_pre
-    case.notes.append(f"{len(needed)} table words written in the setup")
+    markers = [op for op in case.ops if op.get("table_marker")]
+    if not markers or markers[0]["stretch"] != 0:
+        raise ValueError(f"{case.name}: no table marker in the first stretch")
+    # The tables survive a core reset, so a later marker writes only the words that no earlier one did.
+    for number, marker in enumerate(markers):
+        first = marker["stretch"]
+        last = markers[number + 1]["stretch"] if number + 1 < len(markers) else len(case.stretches)
+        if last <= first:
+            raise ValueError(f"{case.name}: two table markers in stretch {first}")
+        used = set().union(*used_by[first:last])
+        needed = sorted(used - written - case.table_deferred)
+        written |= used
+        position = case.ops.index(marker)
+        stretch = case.stretches[first]
+        marker_index = [i for i, (kind, item) in enumerate(stretch.pre) if item is marker][0]
+        new_ops = []
+        new_pre = []
+        for partition, word in needed:
+            op = {"code": OP_WRITE, "address": table_address(partition, word), "data": model.QUARTER_WAVE[word],
+                  "mask": 0xFFFFFFFF, "at": None, "flags": 0, "stretch": first, "placement": ("pre", 0),
+                  "model_write": True}
+            new_ops.append(op)
+            new_pre.append(("op", op))
+        case.ops[position:position + 1] = new_ops
+        stretch.pre[marker_index:marker_index + 1] = new_pre
+        if first == 0:
+            case.notes.append(f"{len(needed)} table words written in the setup")
+        else:
+            case.notes.append(f"{len(needed)} more table words written after the reset that starts stretch {first}")
 
 
 def evaluate(case):
@@ -473,35 +514,19 @@ def evaluate(case):
     # discovery of the table words in use
     plan = [[None] * 256 for _ in range(2)]
     table = [list(model.QUARTER_WAVE) for _ in range(4)]
-    used = set()
+    used_by = []
     for index in range(len(case.stretches)):
         bank, _ = run_stretch(case, index, plan, table, 0)
-        used |= bank.used_words
-    case.used_words = used
-    expand_table_marker(case, used)
+        used_by.append(bank.used_words)
+    case.used_words = set().union(*used_by)
+    expand_table_markers(case, used_by)
 
-    results = []
-    for variant in (0, 1):
-        plan = [[None] * 256 for _ in range(2)]
-        table = [[None] * 256 for _ in range(4)]
-        banks = []
-        for index in range(len(case.stretches)):
-            bank, pre_cycles = run_stretch(case, index, plan, table, variant)
-            banks.append((bank, pre_cycles))
-        results.append(banks)
+    results = model_runs(case)
 
     case.dac = []
     for index, stretch in enumerate(case.stretches):
-        early = results[0][index][0].dac(stretch.end)
-        late = results[1][index][0].dac(stretch.end)
-        merged = [a if a == b else None for a, b in zip(early, late)]
-        differing = sum(1 for a, b in zip(early, late) if a != b and a is not None and b is not None)
-        # Samples between two that depend on timing may agree in both extremes only by chance.
-        changed = [cycle for cycle, (a, b) in enumerate(zip(early, late)) if a != b]
-        for previous, current in zip(changed, changed[1:]):
-            if current - previous <= 64:
-                for cycle in range(previous, current):
-                    merged[cycle] = None
+        merged, differing = merge_variants(results[0][index][0].dac(stretch.end),
+                                           results[1][index][0].dac(stretch.end))
         if differing:
             if not case.timing_dependent:
                 raise ValueError(f"{case.name}: {differing} samples depend on the timing of the stimulus")
@@ -533,6 +558,24 @@ def evaluate(case):
             op["data"] = value
             op["mask"] = mask if op["mask"] == 0xFFFFFFFF else op["mask"]
 
+    # Samples for each number of beats of the counted carrier accepted so far. The bench compares a
+    # sample while its frame time is below the cutoff of the count, which only grows.
+    if case.counted is not None:
+        counted = [index for index, stretch in enumerate(case.stretches) if stretch.counted_beats]
+        if len(counted) != 1:
+            raise ValueError(f"{case.name}: the counted carrier has beats in {len(counted)} stretches")
+        index = counted[0]
+        stretch = case.stretches[index]
+        order = sorted(stretch.counted_beats, key=lambda position: stretch.beats[position][2])
+        for count in range(len(order) + 1):
+            cutoff = NO_CUTOFF
+            if count < len(order):
+                fewer = model_runs(case, {index: set(order[count:])})
+                merged, _ = merge_variants(fewer[0][index][0].dac(stretch.end), fewer[1][index][0].dac(stretch.end))
+                cutoff = next((cycle for cycle, (a, b) in enumerate(zip(merged, case.dac[index])) if a != b),
+                              NO_CUTOFF)
+            case.cutoffs.append((stretch.segment, case.counted, count, cutoff))
+
     # sanity: the takes that the stimulus planned are the ones the model made
     case.banks = [bank for bank, _ in results[0]]
     for figure in case.figures:
@@ -542,6 +585,33 @@ def evaluate(case):
             takes = [t for t in bank.carriers[carrier].takes if figure["start"] <= t < figure["end"]]
             counts.append(len(takes))
         figure["symbols"] = min(counts)
+
+
+def model_runs(case, left_out=None):
+    """Both timing variants over every stretch: [variant][stretch] = (bank, pre_cycles)."""
+    left_out = left_out or {}
+    results = []
+    for variant in (0, 1):
+        plan = [[None] * 256 for _ in range(2)]
+        table = [[None] * 256 for _ in range(4)]
+        banks = []
+        for index in range(len(case.stretches)):
+            banks.append(run_stretch(case, index, plan, table, variant, left_out=left_out.get(index, ())))
+        results.append(banks)
+    return results
+
+
+def merge_variants(early, late):
+    """The samples that both timing variants give, and the number that they give differently."""
+    merged = [a if a == b else None for a, b in zip(early, late)]
+    differing = sum(1 for a, b in zip(early, late) if a != b and a is not None and b is not None)
+    # Samples between two that depend on timing may agree in both extremes only by chance.
+    changed = [cycle for cycle, (a, b) in enumerate(zip(early, late)) if a != b]
+    for previous, current in zip(changed, changed[1:]):
+        if current - previous <= 64:
+            for cycle in range(previous, current):
+                merged[cycle] = None
+    return merged, differing
 
 
 def read_window(case, op, index, variant):
@@ -582,7 +652,8 @@ def emit(case):
         record |= (field(op["data"] & 0xFFFFFFFF, 32) << 32) | field(op["mask"] & 0xFFFFFFFF, 32)
         records.append(record)
     for segment, flags, carrier, earliest, deadline, word in sorted(case.beats, key=lambda beat: (beat[0], beat[3])):
-        record = (KIND_BEAT << 120) | (field(flags, 4) << 116) | (field(carrier, 4) << 112)
+        record = (KIND_BEAT << 120) | (field(flags & 0xF, 4) << 116) | (field(flags >> 4, 4) << 64)
+        record |= field(carrier, 4) << 112
         record |= (field(segment, 4) << 108) | (field(earliest, 20) << 88) | (field(deadline, 20) << 68)
         record |= word
         records.append(record)
@@ -611,6 +682,10 @@ def emit(case):
             records.append(record)
             for i, q in values:
                 samples.append(((i & 0xFFFF) << 16) | (q & 0xFFFF))
+    for segment, carrier, count, cutoff in case.cutoffs:
+        record = (KIND_CUTOFF << 120) | (field(carrier, 4) << 112) | (field(segment, 4) << 108)
+        record |= (field(count, 12) << 96) | (field(cutoff, 24) << 72)
+        records.append(record)
     for figure in case.figures:
         record = (KIND_FIGURE << 120) | (field(figure["segment"], 4) << 108) | (field(figure["start"], 24) << 84)
         record |= (field(figure["end"], 24) << 60) | (field(figure["symbols"], 20) << 40)
@@ -680,6 +755,10 @@ Context = model.Context
 OFF = model.OFF
 GUARD = PERIOD_CYCLES * SPAN
 
+# Cycles from the end of one part of a run to the reset that starts the next. They exceed DAC_LATENCY
+# (52), so the part's last samples reach dac_* before the reset ends its segment's comparisons.
+PART_GAP = 200
+
 
 def activation(strobe):
     return strobe + STROBE_TO_FRAME + GUARD
@@ -688,6 +767,18 @@ def activation(strobe):
 def lattice_phase(rng, base):
     """A phase whose table address lies on the partition's lattice base + 64 m."""
     return (rng.randrange(4) << 14) | (((base + 64 * rng.randrange(4)) & 0xFF) << 6) | rng.randrange(64)
+
+
+def next_part(case, end):
+    """A core reset after the part whose samples end at end, and the registers read back as at power-up.
+    The plan banks and the tables survive the reset."""
+    reset_at = end + PART_GAP
+    case.core_reset(reset_at, 40, compare_until=end)
+    case.read(FSTATUS, 1, mask=1, at=reset_at + 16)
+    case.poll(FSTATUS, 0, mask=1)
+    case.check_release(CORE_RESET_HCLK + 2)
+    case.read(CTRL, 0, flags=FLAG_LONG)
+    case.read(SLOTS, 0)
 
 
 def setup_end(case, slots, pulse=False):
@@ -800,7 +891,10 @@ def changeover():
     case.consume(0, 0, strobe2, end)
     case.feed(0, preload=3)
     case.read(UNDERFLOW, at=end - 600)
-    case.end(end)
+
+    # slot count lowered below the slot on the air
+    next_part(case, end)
+    slot_count(case)
     return case
 
 
@@ -911,7 +1005,10 @@ def backpressure():
     case.check_account(full, reference)
     case.read_range(qlevel_address(other), 0, 1)
     case.read(UNDERFLOW)
-    case.end(end)
+
+    # beats for another carrier just before one queue's almost-full stop
+    next_part(case, end)
+    almost_full(case)
     return case
 
 
@@ -1228,7 +1325,9 @@ def core_reset():
     case.consume(0, 0, strobe3, end)
     case.feed(0, preload=2)
     case.read(UNDERFLOW, at=end - 600)
-    case.end(end)
+
+    # pulses on rst_n shorter than one hclk period
+    reset_pulse(case, end)
     return case
 
 
@@ -1387,6 +1486,140 @@ def restart():
     return case
 
 
+# LATER PARTS
+# Each part seeds its own stimulus, so that it stays the same whatever the parts before it do.
+
+def almost_full(case):
+    """One slot: carrier 6 transmits and carrier 9 is off. Carrier 9's queue is filled at one word every
+    3 cycles, and near 240 words each of its beats is followed by one for carrier 6, so that beats for
+    carrier 6 are accepted in the cycles before s_axis_tready falls."""
+    rng = random.Random(23)
+    case.new_streams(23)
+    case.planned.append(len(case.stretches) - 1)
+    sent, full = 6, 9
+    case.counted = sent
+    contexts = [OFF] * 16
+    contexts[sent] = Context(mod=2, freq=rng.randrange(16) << 28, phase=rng.randrange(4) << 14 | 0x1A40, gain=2400)
+    case.table_words()
+    case.plan_slot(0, 0, contexts)
+    setup_end(case, 0x00)
+
+    strobe0 = 400
+    end = strobe0 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 16 * 10)
+    case.strobe(strobe0, True)
+    case.consume(0, 0, strobe0, end)
+    stream = case.streams[sent]
+    for word in range(3):
+        case.beat(sent, stream.word(word), word, 200 + 2 * word)
+    stream.sent = 3
+
+    # Beats from word 240 of carrier 9 on may find its queue almost full, and the carrier 6 beat after
+    # word 239 may find s_axis_tready already low, so neither has to be accepted.
+    fill_start = strobe0 + 20
+    pairs_from = model.AFULL_WORDS - 2
+    for word in range(model.AFULL_WORDS + 8):
+        at = fill_start + 3 * word
+        if word < model.AFULL_WORDS:
+            case.beat(full, rng.getrandbits(64), at, at + 100)
+        else:
+            case.beat(full, rng.getrandbits(64), at, flags=BEAT_MAY_WAIT)
+        if word >= pairs_from:
+            if word < model.AFULL_WORDS - 1:
+                case.beat(sent, stream.word(stream.sent), at + 1, at + 101)
+            else:
+                case.beat(sent, stream.word(stream.sent), at + 1, flags=BEAT_MAY_WAIT)
+            stream.sent += 1
+
+    blocked = fill_start + 3 * (model.AFULL_WORDS + 8)
+    case.read_range(qlevel_address(full), model.AFULL_WORDS, 256, at=blocked + 200)
+    case.read(UNDERFLOW, at=activation(strobe0) + PERIOD_CYCLES * 16 * 3 - 300)
+    case.read(STATUS, at=end - 600)
+    case.end(end)
+
+
+def slot_count(case):
+    """Bank 0's slot count lowered from 3 to 1 while slot 0 is on the air and slot 1 is fetched: slot 0
+    must follow slot 1, and then itself."""
+    rng = random.Random(24)
+    case.new_streams(24)
+    case.planned.append(len(case.stretches) - 1)
+    plans = []
+    for carriers in ((1, 6, 11, 12), (2, 7, 8, 13), (0, 5, 10, 15)):
+        contexts = [OFF] * 16
+        for carrier in carriers:
+            contexts[carrier] = Context(mod=rng.randrange(1, 4), freq=rng.randrange(16) << 28,
+                                        phase=rng.randrange(4) << 14 | 0x2A40, gain=rng.randrange(2000, 2800))
+        plans.append(contexts)
+    case.table_words()
+    for slot, contexts in enumerate(plans):
+        case.plan_slot(0, slot, contexts)
+    setup_end(case, 0x22)
+
+    short = PERIOD_CYCLES * 14
+    strobe0 = 400
+    strobe1 = strobe0 + short
+    strobe2 = strobe1 + short
+    strobe3 = strobe2 + PERIOD_CYCLES * (SPAN + 20)
+    end = strobe3 + STROBE_TO_FRAME + PERIOD_CYCLES * (SPAN + 8)
+    case.strobe(strobe0, True)
+    case.strobe(strobe1, False)
+    case.strobe(strobe2, True)
+    case.strobe(strobe3, True)
+    case.consume(0, 0, strobe0, strobe1 + STROBE_TO_FRAME)
+    case.consume(0, 1, strobe1, strobe2 + STROBE_TO_FRAME)
+    case.consume(0, 0, strobe2, strobe3 + STROBE_TO_FRAME)
+    case.consume(0, 0, strobe3, end)
+    case.feed(0, preload=2)
+    case.write(SLOTS, 0x20, at=strobe0 + 100)
+    case.read(STATUS, at=strobe2 + 200)
+    case.read(SLOTS, 0x20)
+    case.read(STATUS, at=end - 600)
+    case.read(UNDERFLOW)
+    case.end(end)
+
+
+def reset_pulse(case, end):
+    """rst_n low for 600 ps between two hclk edges, from a running core that ends its samples at end: during
+    a core-side read that waits on the core, while a read of CTRL is in its address phase, and just before
+    two reads of FSTATUS."""
+    case.read(FSTATUS, 0, mask=1, at=end + 40)
+
+    # a table read, 10 ns after the edge that samples its address phase: the request is up and no
+    # acknowledge can be back yet
+    case.reset_pulse(end + PART_GAP, 10000, bound=16, compare_until=end)
+    case.read(table_address(0, 5), flags=FLAG_ERROR)
+    case.poll(FSTATUS, 0, mask=1)
+    case.check_release(CORE_RESET_HCLK + 2)
+    case.read(CTRL, 0)
+    case.read(SLOTS, 0)
+    case.write(SLOTS, 0x31)
+    case.read(SLOTS, 0x31)
+    case.write(CTRL, 1)
+    case.read(CTRL, 1)
+    case.sync()
+
+    # a read of CTRL on the address pins, pulse ending 1 ns before the edge that samples it
+    case.reset_pulse(400, -1600)
+    case.read(CTRL, flags=FLAG_ERROR)
+    case.poll(FSTATUS, 0, mask=1)
+    case.check_release(CORE_RESET_HCLK + 2)
+    case.read(CTRL, 0)
+    case.read(SLOTS, 0)
+    case.sync()
+
+    # FSTATUS at the first two hclk edges after the pulse
+    case.reset_pulse(400, -1600)
+    case.read(FSTATUS, 1, mask=1)
+    case.read(FSTATUS, 1, mask=1, flags=FLAG_PIPE)
+    case.poll(FSTATUS, 0, mask=1)
+    case.check_release(CORE_RESET_HCLK + 2)
+    case.write(SLOTS, 0x42)
+    case.read(SLOTS, 0x42)
+    case.read(ID, ID_VALUE)
+    case.sync()
+    case.end(600)
+
+
 RUNS = (workload, single, changeover, swap, backpressure, startup, underflow, strobes, tables, core_reset,
         fabric_reset, restart)
 
@@ -1424,11 +1657,15 @@ def check_case(case):
             for carrier in bank.carriers:
                 if carrier.underflow.at(1 << 30):
                     raise ValueError(f"{case.name}: carrier {carrier.index} underflows in the model")
+    planned = list(case.planned)
     if case.name not in ("underflow", "strobes", "backpressure", "core_reset", "restart"):
-        for carrier in case.banks[0].carriers:
-            need = case.streams[carrier.index].need
-            if carrier.takes != need:
-                raise ValueError(f"{case.name}: carrier {carrier.index} takes symbols at other cycles than planned")
+        planned.insert(0, 0)
+    for index in planned:
+        streams = case.stretches[index].streams
+        for carrier in case.banks[index].carriers:
+            if carrier.takes != streams[carrier.index].need:
+                raise ValueError(f"{case.name}: carrier {carrier.index} takes symbols at other cycles than planned "
+                                 f"in stretch {index}")
     if case.name == "tables":
         for partition, word in case.tables_written:
             if (partition, word) not in case.used_words:

@@ -14,6 +14,7 @@ module tandil_bmod_tb;
   localparam logic [7:0] KIND_FIGURE = 8'h50;
   localparam logic [7:0] KIND_CARRIER = 8'h60;
   localparam logic [7:0] KIND_PIN = 8'h70;
+  localparam logic [7:0] KIND_CUTOFF = 8'h80;
 
   localparam logic [7:0] OP_WRITE = 8'd1;
   localparam logic [7:0] OP_READ = 8'd2;
@@ -28,6 +29,7 @@ module tandil_bmod_tb;
   localparam logic [7:0] OP_READ_BYTE = 8'd12;
   localparam logic [7:0] OP_POLL = 8'd13;
   localparam logic [7:0] OP_CHECK_RELEASE = 8'd14;
+  localparam logic [7:0] OP_RESET_PULSE = 8'd15;
 
   localparam int FLAG_ERROR = 0;
   localparam int FLAG_PIPE = 1;
@@ -42,6 +44,7 @@ module tandil_bmod_tb;
   localparam int BEAT_AFTER_CORE_RESET = 1;
   localparam int BEAT_NOT_BEFORE = 2;
   localparam int BEAT_NO_DEADLINE = 3;
+  localparam int BEAT_MAY_WAIT = 64;          // record bit: the beat may still wait at the pins when the run ends
 
   localparam int ASAP = 24'hFFFFFF;
 
@@ -54,6 +57,7 @@ module tandil_bmod_tb;
   localparam int VALID_SLACK = 8;             // reset synchronizer and counting
   localparam int PULSE_LIMIT = 400;           // clk cycles of strobe pulses before s_axis_tready must rise
   localparam int POLL_LIMIT = 64;             // reads of a polled register
+  localparam real HCLK_HALF_NS = 2.0;        // 250 MHz
 
   // PORTS
   logic        clk = 1'b0;
@@ -131,6 +135,7 @@ module tandil_bmod_tb;
   int figures [$];
   int carrier_windows [$];
   int pins [$];
+  int cutoffs [$];
 
   int  segment = -1;                 // timing segment of the script, advanced by each SYNC
   int  base [16];
@@ -165,7 +170,7 @@ module tandil_bmod_tb;
   initial begin
     #1.3;
     forever begin
-      #2.0 hclk = ~hclk;
+      #(HCLK_HALF_NS) hclk = ~hclk;
     end
   end
 
@@ -227,6 +232,7 @@ module tandil_bmod_tb;
         KIND_FIGURE: figures.push_back(i);
         KIND_CARRIER: carrier_windows.push_back(i);
         KIND_PIN:     pins.push_back(i);
+        KIND_CUTOFF:  cutoffs.push_back(i);
         default: begin
           fail($sformatf("record %0d has unknown kind %h", i, records[i][127:120]));
           finish_run();
@@ -294,7 +300,7 @@ module tandil_bmod_tb;
       if (s_axis_tready !== 1'b0) fail("s_axis_tready high during a core reset");
     end
     if (!in_core_reset && release_known) begin
-      if (cycle < release_cycle + VALID_DELAY && dac_valid === 1'b1) begin
+      if (cycle < release_cycle + VALID_DELAY && cycle >= reset_assert_cycle + 3 && dac_valid === 1'b1) begin
         fail($sformatf("dac_valid high %0d cycles after the core reset", cycle - release_cycle));
       end
       if (cycle >= release_cycle + VALID_DELAY + VALID_SLACK && dac_valid !== 1'b1) begin
@@ -429,6 +435,42 @@ module tandil_bmod_tb;
     end
   endtask
 
+  // CORE RESET PULSE
+  // rst_n low for less than one hclk period, placed from the hclk edge that samples the address
+  // phase of the transfer just issued. Given a bound, an access then waiting on the core must end
+  // within that many hclk cycles.
+  bit   cut_watch = 1'b0;
+  int   cut_op;
+  int   cut_hcycle;
+  int   cut_bound;
+  bit   cut_reported = 1'b0;
+  bit   pulse_armed = 1'b0;
+  real  pulse_from_edge_ns;
+  real  pulse_width_ns;
+  int   pulse_bound;
+
+  task automatic pulse_core_reset(real from_edge_ns, real width_ns, int bound);
+    #(HCLK_HALF_NS + from_edge_ns);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    reset_assert_cycle = cycle;
+    segment_end[segment] = cycle;
+    if (dp_valid && bound > 0) begin
+      cut_watch = 1'b1;
+      cut_op = dp_op;
+      cut_hcycle = hcycle;
+      cut_bound = bound;
+      cut_reported = 1'b0;
+    end
+    $display("rst_n low for %0.3f ns at %0.3f ns, clk cycle %0d, hclk cycle %0d%s", width_ns, $realtime, cycle,
+             hcycle, dp_valid ? $sformatf(", during %s", op_text(dp_op)) : "");
+    #(width_ns);
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    release_cycle = cycle;
+    release_hcycle = hcycle;
+  endtask
+
   // One step of the script for the hclk cycle that starts at this falling edge: retire the data phase
   // that the last rising edge ended, then drive the address phase of this cycle.
   task automatic master_step();
@@ -471,6 +513,10 @@ module tandil_bmod_tb;
 
     // RETIRE
     if (ready_seen) begin
+      if (dp_valid && cut_watch && dp_op == cut_op) begin
+        $display("%s ends %0d hclk cycles after rst_n fell", op_text(dp_op), hcycle - cut_hcycle);
+        cut_watch = 1'b0;
+      end
       if (dp_valid) complete(dp_op, rdata_seen, resp_seen);
       dp_valid = ap_valid;
       dp_op = ap_op;
@@ -486,6 +532,10 @@ module tandil_bmod_tb;
       if (resp_seen === 1'b1) error_first_cycle = 1'b1;
       if (dp_cycles == access_limit(dp_op)) begin
         fail($sformatf("%s: no response in %0d hclk cycles", op_text(dp_op), dp_cycles));
+      end
+      if (cut_watch && dp_op == cut_op && !cut_reported && hcycle - cut_hcycle > cut_bound) begin
+        fail($sformatf("%s: still waiting %0d hclk cycles after rst_n fell", op_text(dp_op), hcycle - cut_hcycle));
+        cut_reported = 1'b1;
       end
     end
 
@@ -545,6 +595,12 @@ module tandil_bmod_tb;
             ap_valid = 1'b1;
             ap_op = op_next;
             if (code == OP_POLL) poll_hcycle = hcycle;
+            if (pulse_armed) begin
+              pulse_armed = 1'b0;
+              fork
+                pulse_core_reset(pulse_from_edge_ns, pulse_width_ns, pulse_bound);
+              join_none
+            end
             if (flags[FLAG_PULSE]) begin
               pulse_strobes = 1'b1;
               pulse_cycles = 0;
@@ -560,6 +616,12 @@ module tandil_bmod_tb;
           OP_CORE_RESET: begin
             core_reset_hold = int'(r[63:32]);
             -> core_reset_go;
+          end
+          OP_RESET_PULSE: begin
+            pulse_armed = 1'b1;
+            pulse_from_edge_ns = real'($signed(r[63:32])) / 1000.0;
+            pulse_width_ns = real'(r[15:0]) / 1000.0;
+            pulse_bound = int'(r[31:16]);
           end
           OP_FABRIC_RESET: begin
             fabric_armed = 1'b1;
@@ -761,6 +823,31 @@ module tandil_bmod_tb;
   int window_next = 0;
   int compared = 0;
   int mismatches = 0;
+  int past_cutoff = 0;
+  bit cutoff_reported = 1'b0;
+
+  // Cutoff records give, for each number of beats accepted so far for one carrier, the frame time
+  // from which the segment's samples depend on beats not yet accepted. A count that no record names
+  // is an error.
+  function automatic int cutoff_of(int seg);
+    logic [127:0] r;
+    bit listed;
+    listed = 1'b0;
+    foreach (cutoffs[i]) begin
+      r = records[cutoffs[i]];
+      if (int'(r[111:108]) != seg) continue;
+      listed = 1'b1;
+      if (int'(r[107:96]) == accepted[r[115:112]]) return int'(r[95:72]);
+    end
+    if (!listed) return 32'h7FFFFFFF;
+    if (!cutoff_reported) begin
+      r = records[cutoffs[0]];
+      fail($sformatf("carrier %0d: %0d beats accepted, a count for which the model gives no samples", r[115:112],
+                     accepted[r[115:112]]));
+      cutoff_reported = 1'b1;
+    end
+    return 0;
+  endfunction
 
   task automatic dac_step();
     logic [127:0] r;
@@ -781,6 +868,10 @@ module tandil_bmod_tb;
       end
       if (cycle < start) return;
       index = cycle - start;
+      if (int'(r[107:84]) + index >= cutoff_of(seg)) begin
+        past_cutoff++;
+        return;
+      end
       expected = r[112] ? 32'h0 : samples[int'(r[59:32]) + index];
       compared++;
       if (dac_valid !== 1'b1 || {dac_i, dac_q} !== expected) begin
@@ -997,16 +1088,25 @@ module tandil_bmod_tb;
   // END OF RUN
   initial begin
     logic [127:0] r;
+    int waiting;
     wait (loaded);
     wait (end_requested);
     wait (window_next >= windows.size() && strobe_next >= strobes.size());
     @(negedge clk);
+    waiting = 0;
+    for (int i = beat_next; i < beats.size(); i++) begin
+      if (!records[beats[i]][BEAT_MAY_WAIT]) waiting++;
+    end
+    if (waiting > 0) fail($sformatf("%0d beats never accepted", waiting));
     if (beat_next < beats.size()) begin
-      fail($sformatf("%0d beats never accepted", beats.size() - beat_next));
+      $display("%0d beats still wait at the pins", beats.size() - beat_next);
     end
     if (compared == 0) fail("no sample compared");
     if (mismatches > 0) fail($sformatf("%0d of %0d samples differ from the model", mismatches, compared));
     $display("%0d samples compared, %0d mismatches, run ends in cycle %0d", compared, mismatches, cycle);
+    if (past_cutoff > 0) begin
+      $display("%0d samples past the model's cutoff for the beats accepted", past_cutoff);
+    end
 `ifdef PARTITION_PINS
     if (carrier_next < carrier_windows.size()) fail("partition pin windows not reached by the end of the run");
     if (carrier_windows.size() > 0 && carrier_compared == 0) fail("no cycle compared at the partition pins");
