@@ -106,7 +106,7 @@ Symbol queues
 
 Each local carrier has a queue of 256 words in a ``fakeram_256x64``, kept as a circular buffer of packed 4-bit indices (symbol 0 in bits 3:0). A write has priority over a read in the same cycle, and the read waits. The read can wait at most as long as an unbroken run of writes to the same queue, which the almost-full stop ends after about 256 words. A full prefetch word covers 512 cycles at one symbol per symbol period, so the wait costs no symbol. While a carrier discards it can take two symbols per symbol period, and the word then lasts about 256 cycles, as long as the longest run. This is the tightest case, and the underflow run covers it. A word that finds its queue empty and the prefetch register free goes straight into the prefetch register, so a run of writes into an empty queue never holds back its first word.
 
-Each queue reports almost full (``sym_afull``) from 240 of its 256 words in use. The 16 words of headroom cover every beat that can still reach the queue after the flag is raised. At most one beat per cycle reaches a queue, so the loop from the queue's fill level through ``sym_afull``, the router's head check and the ``sym_*`` bus back to the queue write must stay within 16 cycles. Retiming stages added by the flow count in that loop.
+Each queue reports almost full (``sym_afull``) from 240 of the 256 words of its SRAM in use (the ``QLEVEL`` count). The 16 words of headroom cover every beat that can still reach the queue after the flag is raised. At most one beat per cycle reaches a queue, so the loop must stay within 16 cycles. It runs from the queue's fill level through ``sym_afull``, the router's almost-full register and its ``s_axis_tready`` register to the pins, which takes 3 cycles, and a beat accepted in the last cycle with ``tready`` high then takes 4 more through the pin register, the buffer, the ``sym_*`` bus and the partition's input register to the queue write. That is 7 cycles, so at most 7 words follow the flag. Retiming stages added by the flow count in that loop.
 
 Fetch and unpack
 ~~~~~~~~~~~~~~~~
@@ -191,15 +191,17 @@ Stream router
 
 Pin registers at the west edge capture ``s_axis_*``. A skid buffer of three entries feeds the shared ``sym_*`` bus, which carries one queue word with a valid for each partition. The conditions for ``s_axis_tready`` are in "Interface of tandil-bmod", "Symbol stream".
 
-``s_axis_tready`` comes from a register, so the buffer's decision to stop reaches the pins one cycle later. A beat also spends one cycle in the pin register before it reaches the buffer. Three entries are the least that loses nothing:
+The head of the buffer goes onto the bus in the cycle after it arrives and never waits, so the buffer holds at most one beat and no accepted beat waits behind another carrier's queue. Flow control is at the pins alone: ``s_axis_tready`` is low while any queue is almost full. Beats accepted before the flag reaches the pins still enter their queue, within its 16 words of headroom (see Symbol queues).
+
+``s_axis_tready`` is also low while two or more beats wait. It comes from a register, so the buffer's decision to stop reaches the pins one cycle later, and a beat spends one cycle in the pin register before it reaches the buffer. For that stop, three entries are the least that loses nothing if the head is held:
 
 - the register is loaded from the buffer's next occupancy, so ``tready`` is low in every cycle in which two or more beats wait,
 - in the worst case the head is held, one beat waits, one sits in the pin register and one more is accepted at the pins in the same cycle,
 - those three fill the buffer, and the next cycle has ``tready`` low.
 
-A two-entry buffer loses the third beat, which was accepted. This count assumes one cycle from the pin register to the buffer. A retiming stage there adds one beat in flight and needs a fourth entry.
+Since the head is never held, this stop does not bind in operation, and the second and third entries are margin. A retiming stage between the pin register and the buffer adds one beat in flight and would need a fourth entry under the same count.
 
-The head of the buffer waits while its queue is almost full. The beats behind it wait too, so one full queue holds back the whole stream (head-of-line blocking), and the source is expected to pace each carrier by its frame plan. Clearing ``RUN`` or a rejected strobe empties the buffer with ``tready`` low.
+One almost-full queue stops the stream for every carrier, so the source keeps each queue below 240 words unless it means to pause the stream. Clearing ``RUN`` or a rejected strobe empties the buffer with ``tready`` low.
 
 AHB-Lite slave and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +212,7 @@ The slave is 32-bit AHB-Lite on ``hclk`` and decodes ``ahb_haddr[15:0]``. Regist
 - The request reaches the core through a two-stage synchronizer (``bmod_sync``). The core half performs the access, holds the read data, and raises the acknowledge, which returns through a second synchronizer.
 - The core half reports a level idle flag (no request seen and no acknowledge raised), synchronized to ``hclk``. The first core-side transfer after a fabric reset waits in wait states until the flag is high, so an old acknowledge never completes a new transfer.
 
-A 64-bit plan entry is written as two words. The low word is staged in the bridge and the high word writes both in one SRAM access.
+A 64-bit plan entry is written as two words. The low word is staged in the core-side register block, and the high word is written with the last staged low word in one SRAM access (see "Interface of tandil-bmod", "Register map").
 
 The payload rule exists because ``ahb_hresetn`` asserts asynchronously while the slave resets synchronously. A reset edge close to an ``hclk`` edge can reset some flops and not others. If the payload were reset with the request, the request could rise with a partly cleared address and the core would write a wrong register. With the rule, a torn reset either leaves the request low or lets it rise with the complete payload of a transfer that the host issued.
 
@@ -227,7 +229,7 @@ Two ``fakeram_256x64`` banks hold the frame plan (ping-pong), one entry per carr
 Broadcaster
 ~~~~~~~~~~~
 
-Setting ``RUN`` starts the fetch of slot 0 into the shadow contexts. After every changeover the broadcaster fetches the next slot's 16 entries, one per cycle, and writes each over ``ctx_*`` to the partition that serves its carrier. With the SRAM wrapper's two cycles and the registers at both ends of ``ctx_*``, a fetch takes about 20 cycles. A shadows-complete flag is then set, and the sequencer takes a strobe only when it is set. The shortest slot that carries data (``SPAN`` + 1 symbol periods, 544 cycles at ``SPAN`` = 16) is far longer than the fetch.
+Setting ``RUN`` starts the fetch of slot 0 into the shadow contexts. After every changeover the broadcaster fetches the next slot's 16 entries, one per cycle, and writes each over ``ctx_*`` to the partition that serves its carrier. After the SRAM wrapper's two cycles and the registers at both ends of ``ctx_*``, a shadows-complete flag is set, and the sequencer takes a strobe only when it is set. The strobe distances that find it set are given in "Interface of tandil-bmod", "Frame strobe and changeover". The shortest slot that carries data (``SPAN`` + 1 symbol periods, 544 cycles at ``SPAN`` = 16) is far longer than the fetch.
 
 Sequencer and changeover
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,12 +291,12 @@ The arithmetic of the transform, the filter and the rotation is given under Arit
 DAC registers
 ~~~~~~~~~~~~~
 
-``dac_i``, ``dac_q`` and ``dac_valid`` leave from registers in the hub's northeast corner, within 20 um of their pins on the notch's inner edges. ``DAC_LATENCY`` in ``bmod_pkg`` gives the latency from the start of a frame to its first output sample.
+``dac_i``, ``dac_q`` and ``dac_valid`` leave from registers in the hub's northeast corner, within 20 um of their pins on the notch's inner edges. ``DAC_LATENCY`` (52 cycles) in ``bmod_pkg`` gives the latency from the start of a frame to its first output sample.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` enters through ``bmod_reset_sync`` on ``clk`` and then a reset pipeline of registers to the top's logic and to each partition's ``rst_n`` pin. The pipeline's second stage has one register for each unit of the hub (router, registers, plan, broadcaster, sequencer, channelizer, DAC, partitions), and its third stage one for each partition, so that no register drives every reset across the hub. Synthesis keeps these copies apart. A ``bmod_sync`` of ``rst_n`` on ``hclk`` gives the slave its view of the core's reset. ``ahb_hresetn`` is used directly (see Resets).
+``rst_n`` enters through ``bmod_reset_sync`` on ``clk`` and then a reset pipeline of registers to the top's logic and to each partition's ``rst_n`` pin. The pipeline's second stage has one register for each unit of the hub (router, registers, plan, broadcaster, sequencer, channelizer, DAC, partitions), and its third stage one for each partition, so that no register drives every reset across the hub. Synthesis keeps these copies apart. A second ``bmod_reset_sync``, on ``hclk`` and cleared by ``rst_n``, gives the slave and the bridge their view of the core's reset, so that a pulse between two ``hclk`` edges is seen too. ``ahb_hresetn`` is used directly (see Resets).
 
 Arithmetic
 ----------
@@ -343,7 +345,7 @@ Branch ``b`` of frame ``F`` gives output sample ``16F + b``:
 - ``n = 16 (F mod 2) + b``, ``R = (ROTATION_COS[n], ROTATION_SIN[n])`` = exp(j pi n / 16) in 14 fractional bits
 - ``dac_i = sat16(round_14(z_i * R_c - z_q * R_s))``, ``dac_q = sat16(round_14(z_i * R_s + z_q * R_c))``
 
-Frames are counted on the grid: frame ``F`` starts in a cycle with ``g`` = 0 or 16, and ``F mod 2`` is 0 for ``g`` = 0. Before the first frame of the run every ``v`` is 0. The rotation moves carrier ``c`` to (``c`` + 0.5) x 66.40625 MHz, so no carrier straddles the edge of the band.
+Frames are counted on the grid: frame ``F`` starts in a cycle with ``g`` = 0 or 16, and ``F mod 2`` is 0 for ``g`` = 0. Before the first frame after a core reset every ``v`` is 0. A re-arm, and setting ``RUN`` again, keep the channelizer's history. Where the strobe that then sets the grid moves it, the DAC samples carry no defined value for ``DAC_LATENCY`` + 112 cycles after that strobe. The rotation moves carrier ``c`` to (``c`` + 0.5) x 66.40625 MHz, so no carrier straddles the edge of the band.
 
 Carrier sequence
 ----------------
@@ -357,7 +359,7 @@ Queue reads, underflow and discards are decided at the start of the carrier's ro
 Pipeline contract
 -----------------
 
-The grid counter ``g`` of the top and the phase ``ph`` of every partition are equal in every cycle once the first ``seq_sync`` has been received. All four partitions run in step. The hub delays partition ``p``'s samples so that carrier ``c`` enters the transform in frame cycle ``bitrev4(c)``. ``DAC_LATENCY`` is the number of cycles from the start of frame ``F`` to the cycle in which output sample ``16F`` is in the ``dac_*`` registers. Sample ``16F + b`` follows ``b`` cycles later.
+The grid counter ``g`` of the top and the phase ``ph`` of every partition are equal in every cycle once the first ``seq_sync`` has been received. All four partitions run in step. The hub delays partition ``p``'s samples so that carrier ``c`` enters the transform in frame cycle ``bitrev4(c)``. ``DAC_LATENCY`` (52 cycles) is the number of cycles from the start of frame ``F`` to the cycle in which output sample ``16F`` is in the ``dac_*`` registers. Sample ``16F + b`` follows ``b`` cycles later.
 
 Memories
 --------
@@ -412,7 +414,7 @@ The clock-domain crossings are all in the bridge:
 
 - the request (hclk to clk) and the acknowledge and idle flag (clk to hclk) pass two-stage synchronizers,
 - the payload and the read data are held stable for the whole handshake and cross without synchronizers, under a maximum delay of one period of the receiving clock,
-- the core's reset state passes a ``bmod_sync`` to ``hclk``.
+- ``rst_n`` clears a ``bmod_reset_sync`` on ``hclk``, whose output is the hclk side's view of the core's reset.
 
 Resets
 ------
@@ -424,7 +426,7 @@ No port accepts a transfer while the logic behind it is in reset:
 - ``s_axis_tready`` comes from a register reset to 0 and stays low until the host sets ``RUN``, which it can do only after the core has left reset.
 - ``frame_strobe`` is ignored while ``RUN`` is 0, which a core reset restores.
 - While ``ahb_hresetn`` is low the slave accepts no transfer.
-- While the core is in reset, core-side transfers end in ERROR. The slave sees the core's reset through its ``bmod_sync`` of ``rst_n``, which asserts and releases on the second or third ``hclk`` edge after ``rst_n`` changes. A core-side transfer that starts while this view shows reset gets ERROR, and one that starts after it has been released goes to the bridge. A transfer that was waiting on the core when the view asserts is ended with ERROR and its request is dropped. Whether a plan or table write in flight at that point reached its SRAM is not defined, so the host writes it again.
+- While the core is in reset, core-side transfers end in ERROR. The slave sees the core's reset through its ``bmod_reset_sync`` on ``hclk``, which asserts with ``rst_n`` and releases on the second or third ``hclk`` edge after ``rst_n`` rises, so that a pulse shorter than one ``hclk`` period holds it for two edges. A register that samples the view at its asynchronous assertion takes either its old or its reset behaviour at that edge, and the next edge sees the view settled. A core-side transfer that starts while this view shows reset gets ERROR, and one that starts after it has been released goes to the bridge. A transfer that was waiting on the core when the view asserts is ended with ERROR and its request is dropped. Whether a plan or table write in flight at that point reached its SRAM is not defined, so the host writes it again.
 - The bridge's core half takes its reset from the last stage of the reset pipeline, so no host access reaches core logic that is still in reset. After reset it waits for the request to be low before it takes a new one, and its idle flag stays low until then. The first transfer after the core leaves reset is therefore held in wait states until the core side is ready.
 
 SRAM contents survive a core reset, so the plan banks and the tables need not be written again.
@@ -942,11 +944,11 @@ A Python reference model implements the arithmetic and the carrier sequence abov
    * - single carriers
      - carriers 1, 8 and 14 alone against the model, bin by bin
    * - changeover
-     - E5 on all 16 carriers, the guard, the first new-slot symbol and gain on one sample index, and the last symbols of a burst at their own frequency and gain
+     - E5 on all 16 carriers, the guard, the first new-slot symbol and gain on one sample index, and the last symbols of a burst at their own frequency and gain. After a core reset, the active bank's slot count lowered from 3 to 1 while slot 0 is on the air. The unmarked strobe loads slot 1, and the marked strobe after it must be taken with slot 0.
    * - bank swap
      - the whole first frame after a swap, with banks of different slot counts
    * - back-pressure
-     - a beat every cycle into one queue from empty until it blocks, every beat counted at the queue, head-of-line blocking
+     - a beat every cycle into one queue from empty until it blocks, every beat counted at the queue, the stream held at the pins while that queue is almost full. After a core reset, one off carrier's queue filled to the almost-full level at a beat every 3 cycles, each of its last beats followed in the next cycle by a beat for an on carrier. The on carrier's samples are compared for as many of its beats as were accepted, so the beat accepted just before ``tready`` falls must be sent.
    * - start-up
      - the first slot after ``RUN`` and the first marked strobe transmits
    * - underflow
@@ -956,7 +958,7 @@ A Python reference model implements the arithmetic and the carrier sequence abov
    * - table writes
      - table writes during transmission
    * - core reset
-     - ``rst_n`` alone in mid-traffic, then an access in the first cycle after
+     - ``rst_n`` alone in mid-traffic, then an access in the first cycle after. Then three pulses of 600 ps on ``rst_n`` between two ``hclk`` edges: during a table read waiting on the core, which must end with ERROR within 16 ``hclk`` cycles, before the edge that samples a read of ``CTRL``, which must end with ERROR, and before two back-to-back reads of ``FSTATUS``, which must both read ``CORE_RESET`` = 1. After each, ``CORE_RESET`` must fall, and the core's registers read their reset values.
    * - fabric reset
      - ``ahb_hresetn`` alone during a slow core-side access, then a write and a read in the first cycle after
    * - restart
@@ -979,7 +981,7 @@ The mutant check draws 30 mutants over all modules and 20 more in control logic,
      - why no defined output changes
    * - ``bmod_bridge_fabric``, settle count
      - the count starts at 1, so the core half's idle flag is trusted after one ``hclk`` cycle instead of three
-     - At 1062.5 MHz the core half drops its idle flag within 3 ``clk`` edges (2.83 ns) of a request, less than one ``hclk`` period, so the flag is never stale when the shortened wait ends. Only the number of wait states changes, which the interface leaves free. The mutant fails with a 2.5 ns core clock, outside the specified clock pair.
+     - At 1062.5 MHz the core half drops its idle flag within 3 ``clk`` edges (2.83 ns) of a request, less than one ``hclk`` period, so the flag is never stale when the shortened wait ends. Only the number of wait states changes, and it stays within the range that the interface gives. The mutant fails with a 2.5 ns core clock, outside the specified clock pair.
    * - ``bmod_context``, carrier 3 of partition 3
      - the active context of carrier 3 loads in carrier 1's round
      - It loads the same pending value four cycles early in the same frame, and nothing reads it before carrier 3's own round.
