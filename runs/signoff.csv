@@ -33,16 +33,16 @@ tandil_bmod,bench_symbol_msps,33.2
 tandil_bmod,cell_area_um2,5833.82
 tandil_bmod,core_area_um2,109287
 tandil_bmod,die_area_um2,110857
-tandil_bmod,excepted_endpoints,336
+tandil_bmod,excepted_endpoints,344
 tandil_bmod,exceptions,16
-tandil_bmod,hold_slack_ns,0.003037
+tandil_bmod,hold_slack_ns,0.002981
 tandil_bmod,max_delays_ns,0.9412
 tandil_bmod,period_ns,0.9412
 tandil_bmod,power_mw,198.549
-tandil_bmod,setup_slack_ns,0.001903
-tandil_bmod,synth_cells,34583
+tandil_bmod,setup_slack_ns,0.004652
+tandil_bmod,synth_cells,34480
 tandil_bmod,timed_endpoints,21971
-tandil_bmod,wire_length_um,340085
+tandil_bmod,wire_length_um,337680
 tandil_bmod_b0,b0_changed_cells,645
 tandil_bmod_b0,bench_dac_msps,1062.5
 tandil_bmod_b0,bench_symbol_msps,33.2
