@@ -6,28 +6,29 @@ tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link trans
 
 ## Release 1.0.1
 
-Release 1.0.1 completes the hand-off of release 1.0 for chip integration, with A0's databases unchanged:
+Release 1.0.1 completes the hand-off of release 1.0 for chip integration, and mends three faults of the top's RTL:
 
 - the top is a hard block of the transmitter chip beside the DAC interface block, and hands off its own LEF (the L as its boundary, so the notch stays free for that neighbour) and its Liberty at SS, TT and FF, with the clock insertion delay to its port registers (`make top-views`, `doc/integration_top.rst`);
 - each level and revision hands off its SDCs with the port budgets resolved, one per mode and corner, for a timer without the sign-off command (`make standalone-sdc`; `make check-standalone-sdc` times them against the sign-off runs);
 - every GDS is written without dates, so that one database always gives one sha256 (`make gds-repeat`);
+- the stream router lets no accepted beat wait behind another carrier's almost-full queue (`s_axis_tready` is low while any queue is almost full), the broadcaster wraps to slot 0 when the active bank's slot count is lowered below the slot on the air, and a pulse on `rst_n` shorter than one `hclk` period ends a core-side access with ERROR instead of hanging the bus (e513993, with a directed part in the backpressure, changeover and core_reset runs). The partition's RTL is unchanged, and the top was laid out again from its new RTL (t22);
 - the B0 ECO's sessions time every register that sign-off times: the kit's clock gates pass no rising edge in OpenSTA while SE or ENA is held at 1, so the B0 rounds open the held pins (`eco/clock_gates.tcl`), and `make count-untimed` counts the registers that each repair session leaves untimed.
 
-State of release 1.0.1. t21 is `SIGNOFF_FLAGS=--release make signoff` from a clean clone of fb1c650 with an empty build folder, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t21.rst`); the commits after fb1c650 change no input of a flow or ECO stage.
+State of release 1.0.1. t22 is `SIGNOFF_FLAGS=--release make signoff` at 4ffa502, in a clone whose build folder held only the partition's routed database of the same commit, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t22.rst`). The session ended before its top B0 rounds did.
 
 | level | revision | state | sign-off run | verdict | run, commit |
 |---|---|---|---|---|---|
-| partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t21 at fb1c650: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
-| partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t21 at fb1c650: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
-| top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +1.9 ps, hold +3.0 ps, 198.55 mW | t21 at fb1c650: `7_eco.odb` ba578c19 (the A0 baseline), GDS c43a741b |
-| top | B0 | closed | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks; setup +4.5 ps, hold +2.1 ps, 198.78 mW, 645 cells changed | t21 at fb1c650: all three rounds with the gates opened gave `7_b0.odb` 6f3e165d, t19's database byte for byte, GDS 65dffab8 |
-| both | A0, B0 | closed | `make handoff`: both levels and revisions, with the stand-alone SDCs (each within 0.000 ps of its sign-off run in `make check-standalone-sdc`) and the top's LEF and Liberty per corner | `doc/handoff_manifest.csv`, 86 files, every row from a SIGNOFF PASS run | t21's build, recipe and manifest at 54d61ba |
+| partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t22 at 4ffa502: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
+| partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t22 at 4ffa502: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
+| top | A0 | open | `signoff run signoff/tandil_bmod.toml --release` | t22's run in `make signoff`: SIGNOFF FAIL on record alone (344 excepted endpoints against 336 recorded), every other check passed; setup +4.7 ps, hold +3.0 ps, 198.53 mW. The record was renewed (d338274) and a release run of its own was under way at this commit | t22: `7_eco.odb` e6a776fa, GDS 8d63e379, from 4ffa502's RTL |
+| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | not run on the new A0: its three B0 rounds were in their second round when the session ended | t21's B0 (6f3e165d) is of the RTL before e513993 |
+| both | A0, B0 | open | `make handoff` | `doc/handoff_manifest.csv` still lists t21's 86 files, whose top rows are of the RTL before e513993 | rewritten by the next `make signoff` |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
 A sign-off run counts one check more where the locked limits' source is beside the checkout: its `lock` check compares the limits with that source, and is not applicable in a checkout on its own. The counts below are those of a run with the source; a checkout on its own gives one less.
 
-`make signoff`'s critical path at the pinned thread counts is the partition's build, the top's build, its closure ECO, the first minutes of the top's A0 run, the top's three B0 rounds and the top's B0 run, then flat timing, the top's views, the stand-alone SDCs and the hand-off. In t21 these took 32, 46, 20, 5, 80 and 32 minutes, and `make signoff` at fb1c650 (which did not yet have the last three steps) 3 h 58 min from an empty build folder; on the machine of t18 to t20 the same steps took about twice as long (101 minutes for the top's build, 3 h 37 min for the B0 rounds in t19), about 9 hours in all, more than one working session. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
+`make signoff`'s critical path at the pinned thread counts is the partition's build, the top's build, its closure ECO, the first minutes of the top's A0 run, the top's three B0 rounds and the top's B0 run, then flat timing, the top's views, the stand-alone SDCs and the hand-off. In t21 these took 32, 46, 20, 5, 80 and 32 minutes (in t22, on a machine about half as fast, 81, 105 and 39 minutes for the first three), and `make signoff` at fb1c650 (which did not yet have the last three steps) 3 h 58 min from an empty build folder; on the machine of t18 to t20 the same steps took about twice as long (101 minutes for the top's build, 3 h 37 min for the B0 rounds in t19), about 9 hours in all, more than one working session. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
 
 ## Release 1.0
 
@@ -46,12 +47,12 @@ The hand-off is in place: `doc/handoff_manifest.csv` lists the 50 files of both 
 
 ## Targets and measured figures
 
-Figures are the sign-off runs' unless the last column names a script. The A0 figures of t16 and t18 are p12's and t15's, since the databases are the same.
+Figures are the sign-off runs' unless the last column names a script. The A0 figures of t16 and t18 are p12's and t15's, since the databases are the same. The top's figures are of its layout before e513993 (t15 to t21), except where a row names t22, whose top was laid out from the mended RTL; the partition's are the same in t22.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +1.9 ps (`u_sequencer.running` to `ctx_run`); flat +1.9 ps | p12, t16, `scripts/flat_timing.py` |
-| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +4.5 ps at SS, +3.0 ps at FF in both modes; flat +4.5 ps at SS, +3.0 ps at FF | p12, t16, `scripts/flat_timing.py` |
+| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +4.7 ps (t22; +1.9 ps in t16, `u_sequencer.running` to `ctx_run`); flat +1.9 ps (t16) | p12, t16, t22, `scripts/flat_timing.py` |
+| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +3.0 ps (t22; +4.5 ps at SS and +3.0 ps at FF in t16); flat +4.5 ps at SS, +3.0 ps at FF (t16) | p12, t16, t22, `scripts/flat_timing.py` |
 | hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +2.1 ps at FF, +5.5 ps at TT, +3.3 ps at SS; flat +3.3 ps at SS, +3.0 ps at FF | p14, t19, `scripts/flat_timing.py` |
 | setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top: func +4.5/+140.5/+199.4 ps against +1.9/+133.4/+195.4 ps, shift 7.7 to 21.8 ps over A0; flat +4.5 ps at SS | p14, t19, `eco/reports/`, `scripts/flat_timing.py` |
 | B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 285 (0.92%) and 21; top 645 (1.55%) and 17 | p14, t19 |
@@ -76,7 +77,7 @@ Figures are the sign-off runs' unless the last column names a script. The A0 fig
 
 ## Status
 
-RTL is frozen at 23b3d09, with one later change that t12's equivalence report called for: the top's RTL wires the partitions' scan chains and their lockup latches (`rtl/tandil_bmod.sv`), so that synthesis and layout agree on every partition scan input. It changes no functional path (the equivalence and RTL checks compare with `scan_en` and `test_mode` low, and pass).
+RTL is frozen at 23b3d09, with two later changes. e513993 mends three faults of the top's RTL (stream router, broadcaster, fabric bridge; see Release 1.0.1), and the top was laid out again from it in t22. The earlier one is what t12's equivalence report called for: the top's RTL wires the partitions' scan chains and their lockup latches (`rtl/tandil_bmod.sv`), so that synthesis and layout agree on every partition scan input. It changes no functional path (the equivalence and RTL checks compare with `scan_en` and `test_mode` low, and pass).
 
 A0 passes at both levels. The top's closure ECO (`make eco-top`) moves the clock port's two far loads behind a buffer at the pin and adds 235 slew and hold buffers on the routed database. Each class that t12 had left open was fixed at its cause:
 
@@ -91,18 +92,19 @@ Open:
 
 - `make signoff` from an empty build folder took 3 h 58 min in t21; on the machine of t18 to t20, which ran the flows about half as fast, its critical path comes to about 9 hours, more than one working session. Its stages are keyed on content, so a run started again in a build folder that outlived its session goes on from where it stopped. The top's three B0 rounds (80 minutes in t21: 50, 25 and 5) were not shortened: their result depends on the router's thread count and on which nets each round routes again, and the first round's DRT-1231 retry (about a third of that round) is the router's own stop on a pin that it did not touch.
 - the top's views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 47 ps at A0 and 50 ps at B0, at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20; `doc/views/tandil_bmod_b0_port_arcs.txt`, t21).
-- the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12).
+- the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12 and again in t22, 81 minutes).
 - the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21), not p13's 88d0e2b2; its second round gives p14's database; the cause of the first difference was not looked for.
 
 Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
 
-- the hand-off manifest of 1.0.1 was written by `make handoff` by hand at 54d61ba in t21's build, after that build's `make signoff` at fb1c650, whose steps did not yet include the top's views, the stand-alone SDCs and the new recipe; a second clean `make signoff` at the release commit, which runs them itself, has not run. Of t19's 50 rows, 34 have the same sha256 in t21, the four GDS differ by their dates (written without dates since t20) and the twelve SPEFs by the `*DATE` line of the sign-off command's extraction; the column `sha256_no_date` leaves that line out, and two extractions of the same A0 databases in t21 agree there at both levels.
+- the top's B0 on t22's A0, its release run, flat timing of both revisions, the top's scans, targets, views and stand-alone SDCs, and the hand-off have not run on the new top: t22's `make signoff` was in the top's second B0 round when the session ended. Its stages are keyed on content, so the next `make signoff` in the same build folder starts with the sign-off runs and goes on from that round. The B0 record (`runs/signoff.csv`) still has 336 excepted endpoints, t19's figure; the new reset synchronizer gives 344 at A0, so the B0 record needs its own `--record` run before its release run can pass.
+- the hand-off manifest (`doc/handoff_manifest.csv`) is t21's, written by `make handoff` by hand at 54d61ba; its partition rows still hold, and its top rows describe the top before e513993.
 - a stage's content key reads the SPEFs of a sign-off run without their `*DATE` line (`flow/scripts/stamp.py`, from the commit after ec6d8b5). Before that, every sign-off run that extracted again started the ECO stages again: in t21's second `make signoff`, in the same build at ec6d8b5, the closure ECO ran again and gave ba578c19 byte for byte, and the B0 stages were running again when this was written. The change alters the keys of the stages that read SPEFs (closure ECO, B0 rounds, the top's views) once, so a build folder from before it runs them once more.
 - the key of the top's B0 rounds takes the round 3 setting `TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'` inside double quotes, so the shell expands the make references as empty commands ('not found' on stderr); the key is the same at every run, and is left so that the B0 stages keep their keys.
 
 `doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
 
-The bench (12 runs) passes bit-exactly against the reference model at both levels. Two of the partition's mutants survive, and the specification (Verification, Surviving mutants) says why neither changes a value that a zero-delay simulation can see. The project's own checks are:
+The bench (12 runs, with the directed parts for the three mends in backpressure, changeover and core_reset) passes bit-exactly against the reference model at both levels. Two of the partition's mutants survive, and the specification (Verification, Surviving mutants) says why neither changes a value that a zero-delay simulation can see. The project's own checks are:
 
 | script | checks | state |
 |---|---|---|
