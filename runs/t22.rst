@@ -60,11 +60,17 @@ Steps
    * - record (``signoff run signoff/tandil_bmod.toml --record --only slack,size,routing,exceptions,constrained``, by hand at 4ffa502)
      - 9 figures written to ``runs/signoff.csv``: excepted endpoints 344, setup +4.7 ps, hold +3.0 ps, 34,480 cells after synthesis, 337,680 um of wire
      - 9 min
+   * - top A0 release run (``signoff run signoff/tandil_bmod.toml --release --out build/signoff/top_release``, by hand at d338274)
+     - ``SIGNOFF PASS tandil_bmod: 30 passed``; record 17 of 17; setup +4.7 ps, hold +3.0 ps, 198.53 mW
+     - 62 min
+   * - top B0 ECO (three rounds, gates opened)
+     - the first round added 779 cells, resized 77 and moved 29, and left setup at -3.8 ps at SS; the three rounds passed as a step
+     - 95 min
 
 Weaknesses and what was not done
 --------------------------------
 
-- ``make signoff`` had not ended when the session did: the top's B0 rounds on the new A0 were in their second round (the first gave 779 cells added, 77 resized and 29 moved, setup -3.8 ps at SS, as t17's first round left setup short), and the B0 release run, flat timing of both revisions, the top's scans, targets and untimed counts, its views, the stand-alone SDCs, the A0 baseline and the hand-off did not run on the new top.
+- ``make signoff`` had not ended when the session did: it was in the top's B0 release run, and flat timing of both revisions, the top's scans, targets and untimed counts, its views, the stand-alone SDCs, the A0 baseline and the hand-off did not run on the new top.
 - The B0 record in ``runs/signoff.csv`` still holds 336 excepted endpoints; the B0 release run will fail on it as the A0 run did until a ``--record`` run of its own renews it.
 - The router's directed part depends on the RTL's 7-cycle almost-full loop: a beat every 3 cycles catches a head that waits, but a design with another loop length could hold a beat without failing it.
 - The core_reset part bounds the access in flight at 16 ``hclk`` cycles, while the interface gives 3; the run saw 3.

@@ -14,14 +14,14 @@ Release 1.0.1 completes the hand-off of release 1.0 for chip integration, and me
 - the stream router lets no accepted beat wait behind another carrier's almost-full queue (`s_axis_tready` is low while any queue is almost full), the broadcaster wraps to slot 0 when the active bank's slot count is lowered below the slot on the air, and a pulse on `rst_n` shorter than one `hclk` period ends a core-side access with ERROR instead of hanging the bus (e513993, with a directed part in the backpressure, changeover and core_reset runs). The partition's RTL is unchanged, and the top was laid out again from its new RTL (t22);
 - the B0 ECO's sessions time every register that sign-off times: the kit's clock gates pass no rising edge in OpenSTA while SE or ENA is held at 1, so the B0 rounds open the held pins (`eco/clock_gates.tcl`), and `make count-untimed` counts the registers that each repair session leaves untimed.
 
-State of release 1.0.1. t22 is `SIGNOFF_FLAGS=--release make signoff` at 4ffa502, in a clone whose build folder held only the partition's routed database of the same commit, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t22.rst`). The session ended before its top B0 rounds did.
+State of release 1.0.1. t22 is `SIGNOFF_FLAGS=--release make signoff` at 4ffa502, in a clone whose build folder held only the partition's routed database of the same commit, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t22.rst`). The session ended in the top's B0 release run.
 
 | level | revision | state | sign-off run | verdict | run, commit |
 |---|---|---|---|---|---|
 | partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t22 at 4ffa502: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
 | partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t22 at 4ffa502: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
-| top | A0 | open | `signoff run signoff/tandil_bmod.toml --release` | t22's run in `make signoff`: SIGNOFF FAIL on record alone (344 excepted endpoints against 336 recorded), every other check passed; setup +4.7 ps, hold +3.0 ps, 198.53 mW. The record was renewed (d338274) and a release run of its own was under way at this commit | t22: `7_eco.odb` e6a776fa, GDS 8d63e379, from 4ffa502's RTL |
-| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | not run on the new A0: its three B0 rounds were in their second round when the session ended | t21's B0 (6f3e165d) is of the RTL before e513993 |
+| top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +4.7 ps, hold +3.0 ps, 198.53 mW (after `--record` renewed the record, d338274: the run inside `make signoff` failed on record alone, 344 excepted endpoints against 336) | t22: `7_eco.odb` e6a776fa, GDS 8d63e379, from 4ffa502's RTL; release run by hand at d338274 |
+| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | its three B0 rounds on t22's A0 ended (95 min); its release run was under way when the session ended | t21's B0 (6f3e165d) is of the RTL before e513993 |
 | both | A0, B0 | open | `make handoff` | `doc/handoff_manifest.csv` still lists t21's 86 files, whose top rows are of the RTL before e513993 | rewritten by the next `make signoff` |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
@@ -97,7 +97,7 @@ Open:
 
 Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
 
-- the top's B0 on t22's A0, its release run, flat timing of both revisions, the top's scans, targets, views and stand-alone SDCs, and the hand-off have not run on the new top: t22's `make signoff` was in the top's second B0 round when the session ended. Its stages are keyed on content, so the next `make signoff` in the same build folder starts with the sign-off runs and goes on from that round. The B0 record (`runs/signoff.csv`) still has 336 excepted endpoints, t19's figure; the new reset synchronizer gives 344 at A0, so the B0 record needs its own `--record` run before its release run can pass.
+- the top's B0 release run on t22's A0, flat timing of both revisions, the top's scans, targets, views and stand-alone SDCs, and the hand-off have not run on the new top: t22's `make signoff` had built the top's B0 (95 minutes) and was in its release run when the session ended. Its stages are keyed on content, so the next `make signoff` in the same build folder starts with the sign-off runs and finds both B0 databases up to date. The B0 record (`runs/signoff.csv`) still has 336 excepted endpoints, t19's figure; the new reset synchronizer gives 344 at A0, so the B0 record needs its own `--record` run before its release run can pass.
 - the hand-off manifest (`doc/handoff_manifest.csv`) is t21's, written by `make handoff` by hand at 54d61ba; its partition rows still hold, and its top rows describe the top before e513993.
 - a stage's content key reads the SPEFs of a sign-off run without their `*DATE` line (`flow/scripts/stamp.py`, from the commit after ec6d8b5). Before that, every sign-off run that extracted again started the ECO stages again: in t21's second `make signoff`, in the same build at ec6d8b5, the closure ECO ran again and gave ba578c19 byte for byte, and the B0 stages were running again when this was written. The change alters the keys of the stages that read SPEFs (closure ECO, B0 rounds, the top's views) once, so a build folder from before it runs them once more.
 - the key of the top's B0 rounds takes the round 3 setting `TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'` inside double quotes, so the shell expands the make references as empty commands ('not found' on stderr); the key is the same at every run, and is left so that the B0 stages keep their keys.
