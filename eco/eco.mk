@@ -86,6 +86,10 @@ $(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
 # the A0 run's slack (the goals of the B0 configuration) plus a margin by threshold swaps alone,
 # which keep every wire.
 B0_FLOOR_SETTINGS = BMOD_ECO_FLOOR_MARGIN=2
+# The same round takes the data cells to each scan output one threshold faster (SCAN OUTPUTS in
+# eco/eco_repair.tcl), since the top's functional modes see those arcs in the partition's views and
+# have no cell of their own to win back what the partition's B0 adds to them (t23).
+B0_PART_SCAN_SETTINGS = BMOD_ECO_FAST_SCAN_OUTPUTS=1
 B0_PART = build/b0/partition
 B0_PART_RESULTS = $(B0_PART)/results/asap7/bmod_partition/b0
 B0_PART_ORFS = $(ORFS) DESIGN_CONFIG=flow/partition/config.mk WORK_HOME=$(B0_PART) FLOW_VARIANT=b0 \
@@ -97,7 +101,7 @@ b0-abstract-partition: $(B0_PART)/abstract.done
 $(B0_PART)/b0.key: FORCE
 	@$(STAMP) $@ $(PART_A0_ODB) $(call eco_spefs,$(PART_A0_SPEF)) $(ECO_FILES) $(PART_SDCS) \
 	  $(B0_PART_B0_SDCS) flow/partition/config.mk signoff/bmod_partition_b0.toml $(SETTINGS) \
-	  "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS)"
+	  "$(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS) $(B0_PART_SCAN_SETTINGS)"
 
 $(B0_PART)/b0.done: $(B0_PART)/b0.key
 	rm -f $(B0_PART_RESULTS)/7_b0.* $(B0_PART_RESULTS)/7_b0_1.*
@@ -106,7 +110,7 @@ $(B0_PART)/b0.done: $(B0_PART)/b0.key
 	  BMOD_ECO_REPAIR='design hold' BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0_1
 	grep "^figure" $(B0_PART)/logs/asap7/bmod_partition/b0/7_b0_1.log
 	$(B0_PART_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=7_b0 $(B0_ECO_SETTINGS) $(B0_FLOOR_SETTINGS) \
-	  CORNERS='slow typical fast' BMOD_ECO_START=$(B0_PART_RESULTS)/7_b0_1.odb \
+	  $(B0_PART_SCAN_SETTINGS) CORNERS='slow typical fast' BMOD_ECO_START=$(B0_PART_RESULTS)/7_b0_1.odb \
 	  BMOD_ECO_SPEF=$(B0_PART_RESULTS)/7_b0_1.spef BMOD_ECO_SDCS='$(B0_PART_B0_SDCS)' BMOD_ECO_REPAIR=none \
 	  BMOD_ECO_SETUP_FLOORS=signoff/bmod_partition_b0.toml BMOD_ECO_RESULTS=$(B0_PART_RESULTS) BMOD_ECO_STEM=7_b0
 	$(B0_PART_ORFS) do-gds

@@ -575,6 +575,37 @@ proc corner_sdc { sdc corner } {
   return $copy
 }
 
+# The data cells of a path (neither registers, macros, clock cells nor dont_touch) take the next
+# faster threshold. Returns {instance, former master} for each swap.
+proc swap_path_faster { path clock_cells } {
+  set changes {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if { [string first / $name] < 0 } {
+      continue
+    }
+    set iterm [find_iterm_or_bterm $name]
+    if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set master [$inst getMaster]
+    if { [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]] } {
+      continue
+    }
+    set faster [faster_master [$master getName]]
+    if { $faster eq "" || $faster eq "NULL" } {
+      continue
+    }
+    $inst swapMaster $faster
+    lappend changes [list $inst $master]
+  }
+  return $changes
+}
+
 proc raise_setup_floors { floors sdcs modes clock_cells margin hold_margin max_paths } {
   set block [ord::get_db_block]
   set corner_names {slow SS typical TT fast FF}
@@ -608,31 +639,7 @@ proc raise_setup_floors { floors sdcs modes clock_cells margin hold_margin max_p
         if { $slack >= $goal } {
           break
         }
-        set changes {}
-        foreach point [get_property $path points] {
-          set name [get_full_name [get_property $point pin]]
-          if { [string first / $name] < 0 } {
-            continue
-          }
-          set iterm [find_iterm_or_bterm $name]
-          if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
-            continue
-          }
-          set inst [$iterm getInst]
-          if { [dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch] } {
-            continue
-          }
-          set master [$inst getMaster]
-          if { [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]] } {
-            continue
-          }
-          set faster [faster_master [$master getName]]
-          if { $faster eq "" || $faster eq "NULL" } {
-            continue
-          }
-          $inst swapMaster $faster
-          lappend changes [list $inst $master]
-        }
+        set changes [swap_path_faster $path $clock_cells]
         set after [worst_slack max $corner]
         set hold [worst_hold]
         if { [llength $changes] == 0 || $hold < $hold_floor } {
@@ -661,6 +668,60 @@ set floor_swapped [dict create]
 if { [env_var_exists_and_non_empty BMOD_ECO_SETUP_FLOORS] } {
   set floor_swapped [raise_setup_floors [setup_floors $::env(BMOD_ECO_SETUP_FLOORS)] $sdcs $modes \
     $clock_cells $::env(BMOD_ECO_FLOOR_MARGIN) $::env(BMOD_ECO_HOLD_MARGIN) 100]
+}
+
+# SCAN OUTPUTS
+# A partition's views keep its scan arcs without a condition (flow/scripts/write_abstract.tcl), so
+# the top's functional modes time the clock-to-scan_out arcs, although each scan_out is its chain's
+# tail ANDed with test_mode and so constant there. No top-level data cell lies between such an arc
+# and the top's lockup latch, so the top's own ECO can't win back what the partition's B0 adds to
+# it: in t23 the partition's B0 clock, 0.22 ps later than A0's, left the top's func setup at TT and
+# FF 0.37 ps under A0's, on the path from u_part0's scan_out[0]. Where BMOD_ECO_FAST_SCAN_OUTPUTS
+# is 1, the data cells of the worst path to each scan output, timed in the mode whose SDC is named
+# last (shift), take the next faster threshold, which shortens the views' arcs by more than that.
+# A swap that takes hold below the start of this step or the hold margin is taken back.
+proc path_arrival { path } {
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+proc fast_scan_outputs { sdc clock_cells hold_margin } {
+  read_mode $sdc
+  set hold_floor [expr {min([worst_hold], $hold_margin)}]
+  set swapped [dict create]
+  set ports [get_ports -quiet scan_out*]
+  if { [llength $ports] == 0 } {
+    error "eco: no scan_out port, whose paths BMOD_ECO_FAST_SCAN_OUTPUTS names"
+  }
+  foreach port $ports {
+    set path [lindex [find_timing_paths -to $port -path_delay max -sort_by_slack] 0]
+    if { [llength $path] == 0 } {
+      error "eco: no timed path to [get_full_name $port] in [file tail $sdc]"
+    }
+    set before [path_arrival $path]
+    set changes [swap_path_faster $path $clock_cells]
+    set hold [worst_hold]
+    if { $hold < $hold_floor } {
+      foreach change [lreverse $changes] {
+        lassign $change inst master
+        $inst swapMaster $master
+      }
+      puts "eco: [get_full_name $port]: [llength $changes] cells taken back, which left hold at [format %.1f $hold] ps"
+      continue
+    }
+    set after [path_arrival [lindex [find_timing_paths -to $port -path_delay max -sort_by_slack] 0]]
+    foreach change $changes {
+      dict set swapped [[lindex $change 0] getName] 1
+    }
+    puts [format "eco: %s: %d cells one threshold faster, arrival %.1f ps, was %.1f" \
+      [get_full_name $port] [llength $changes] $after $before]
+  }
+  puts "figure scan_output_swapped [dict size $swapped]"
+  return $swapped
+}
+
+if { [env_var_equals BMOD_ECO_FAST_SCAN_OUTPUTS 1] } {
+  set floor_swapped [dict merge $floor_swapped \
+    [fast_scan_outputs [lindex $sdcs end] $clock_cells $::env(BMOD_ECO_HOLD_MARGIN)]]
 }
 
 # LEGALIZATION
@@ -734,7 +795,7 @@ foreach inst [$block getInsts] {
 
 # REROUTE
 # Every net on a new, resized or moved cell loses its wires and is routed again, except on the
-# cells that SETUP FLOORS swapped to a faster threshold and that stayed in place: the kit's three
+# cells that SETUP FLOORS or SCAN OUTPUTS swapped to a faster threshold and that stayed in place: the kit's three
 # threshold libraries give each cell the same footprint and pins, and differ only in the implant
 # layers.
 proc threshold_twin { a b } {
