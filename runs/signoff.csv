@@ -13,7 +13,7 @@ bmod_partition,setup_slack_ns,0.00798
 bmod_partition,synth_cells,26329
 bmod_partition,timed_endpoints,17668
 bmod_partition,wire_length_um,170384
-bmod_partition_b0,b0_changed_cells,285
+bmod_partition_b0,b0_changed_cells,295
 bmod_partition_b0,bench_dac_msps,1062.5
 bmod_partition_b0,bench_symbol_msps,33.2
 bmod_partition_b0,cell_area_um2,4430.5
@@ -23,7 +23,7 @@ bmod_partition_b0,excepted_endpoints,0
 bmod_partition_b0,exceptions,4
 bmod_partition_b0,hold_slack_ns,0.003581
 bmod_partition_b0,period_ns,0.9412
-bmod_partition_b0,power_mw,40.702
+bmod_partition_b0,power_mw,40.7022
 bmod_partition_b0,setup_slack_ns,0.019748
 bmod_partition_b0,synth_cells,26329
 bmod_partition_b0,timed_endpoints,17668
