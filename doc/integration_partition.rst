@@ -3,7 +3,7 @@ Integration of the modulator partition
 
 ``bmod_partition`` is the hardened modulator of tandil-bmod. The top places it four times, and each instance shapes and tunes four carriers on ``clk`` alone. Every port is a register at its pin, and all 260 signal pins lie on one edge on M5. The partition routes M1 to M5, so M6 and above are the top's, apart from the top's power via stacks that land on the partition's M5 supply pins.
 
-A0 is the routed partition signed off in run p12. B0 is a scripted ECO on p12's routed database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen. Its figures come from the B0 sign-off run ``bmod_partition_b0`` on p14.
+A0 is the routed partition signed off in run p12. B0 is a scripted ECO on p12's routed database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen. Its figures come from the B0 sign-off run ``bmod_partition_b0`` on t24's B0 database.
 
 The instances sit as follows in t15's database (orientations as in the specification, Placement):
 
@@ -139,28 +139,30 @@ In the top ``u_part2`` (MY) reverses this order west to east, and ``u_part3`` (M
 Figures by revision
 -------------------
 
-A0 is p12, which ``make signoff`` rebuilt byte for byte (t16, t18). B0 is p14, the two-round B0 ECO on it (``make b0-partition``), built in t18 and judged by ``bmod_partition_b0``. p13, its first round alone, is kept for comparison.
+A0 is p12, which ``make signoff`` rebuilt byte for byte (t16, t18, t22, t24). B0 is the two-round B0 ECO on it (``make b0-partition``), judged by ``bmod_partition_b0``: t24's database (``7_b0.odb`` 29103c62) is p14's with the data cells to the four scan outputs one threshold faster in the second round. p13, the first round alone, is kept for comparison.
 
 =========================================  ===========================  =============================  ==============================
-figure                                     A0 (p12, t18)                B0 first round alone (p13)     B0 (p14)
+figure                                     A0 (p12, t18)                B0 first round alone (p13)     B0 (t24)
 =========================================  ===========================  =============================  ==============================
 setup at SS / TT / FF (func)               +8.0 / +169.5 / +217.5 ps    +9.1 / +168.2 / +217.4 ps      +19.7 / +188.1 / +231.2 ps
 setup at SS / TT / FF (shift)              +6681.7 / +6768.3 / +6816.3  +6681.8 / +6767.0 / +6816.2    +6706.8 / +6786.9 / +6830.0
 hold (5 ps A0, 10 ps B0 uncertainty)       +7.0 ps                      +3.6 ps at FF, +10.4 ps at SS  +3.6 ps at FF, +10.4 ps at SS
 worst max transition at SS (150 / 110 ps)  118.5 ps                     106.1 ps                       106.1 ps
-cells added or resized (at most 926)       n/a                          262 (0.85%)                    285 (0.92%)
+cells added or resized (at most 926)       n/a                          262 (0.85%)                    295 (0.96%)
 cells moved (at most 308)                  n/a                          21                             21
 IR drop VDD / VSS (1.0%)                   0.44% / 0.43%                0.44% / 0.43%                  0.44% / 0.43%
 port-register latency FF / TT / SS         130.6 / 157.4 / 204.0 ps     130.7 / 157.5 / 204.1 ps       130.7 / 157.5 / 204.1 ps
 port-register skew at SS                   8.1 ps                       8.6 ps                         8.3 ps
 clock-pin slew at TT                       32.2 ps                      32.0 ps                        32.0 ps
-SLVT share (at most 28%)                   1.22%                        1.38%                          1.45%
+SLVT share (at most 28%)                   1.22%                        1.38%                          1.48%
 power at TT                                40.68 mW                     40.70 mW                       40.70 mW
 cell area                                  4,407.5 um2                  4,430.5 um2                    4,430.5 um2
 scan shift simulation                      passes                       passes                         passes
 =========================================  ===========================  =============================  ==============================
 
-The B0 views' port-register latencies come from ``build/b0/partition/abstract`` in t18, and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on p14's database and netlist (steps of t18). Flat timing of the B0 top with p14's netlist and SPEFs passes at SS and FF in both modes (t19), and is in the top's note.
+The B0 views' port-register latencies come from ``build/b0/partition/abstract`` (t18, the same in t24), and SLVT share and the scan simulation from ``scripts/check_targets.py`` and ``scripts/check_scan.py`` on t24's database and netlist (steps of t24's ``make signoff``). In t24's release run the B0 setup, hold, power, cell area and clock-pin slew are p14's to the digit; cells changed and SLVT share are t24's.
+
+The views keep the scan arcs without a condition on ``test_mode``, so the top's functional modes time the clock-to-``scan_out`` arcs, although each output is its chain's tail ANDed with ``test_mode`` and constant there. No top-level data cell lies between such an arc and the top's lockup latch, so the top's own B0 ECO cannot win back what the partition's B0 adds to it: with p14's views, whose clock arrives 0.22 ps later than A0's, the top's func setup at TT and FF stayed 0.37 ps under A0's (t23). The partition's second B0 round therefore takes the AND gate and the port buffer of each scan output, and on ``scan_out[0]`` the two wire buffers on its chain tail's net, one threshold faster (10 cells, ``eco/eco_repair.tcl``, SCAN OUTPUTS). The B0 views' clock-to-``scan_out[0]`` arc is then 9.7 ps shorter than A0's at SS, 5.6 ps at TT and 3.1 ps at FF (the first entry of each table, t24).
 
 Open items
 ----------

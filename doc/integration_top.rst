@@ -3,7 +3,7 @@ Integration of the top level
 
 ``tandil_bmod`` is the hard block of tandil-bmod that the transmitter chip places beside its DAC interface block. Its L outline has a bounding box of 416.88 x 265.92 um in t15, and the DAC interface block sits in the southeast notch, facing the sample pins on the notch's inner edges. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
 
-A0 is the closure ECO's result on t15's routed database (``make eco-top``), signed off in t15. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t19, on the third round of the top's B0 ECO (its third attempt; t17 was the first).
+A0 is the closure ECO's result on the routed database of the top from e513993's RTL (``make eco-top``), laid out in t22 and rebuilt byte for byte in t24. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t24, on the third round of the top's B0 ECO. Flat timing fails on this layout (Open items).
 
 Views and corners
 -----------------
@@ -84,7 +84,7 @@ A BUFx16f at the clock pin (``clk_port_buffer``) drives the tree, which the tree
 figure                                                     value                          run
 =========================================================  =============================  ========================================
 partition pins after route against their targets, FF / SS  +5 to +19 ps / -2 to -19 ps    t15
-partition port registers against the top's (window 30 ps)  +1.6 to +23.1 ps               t15 with p12, ``scripts/flat_timing.py``
+partition port registers against the top's (window 30 ps)  -2.6 to +30.0 ps (fails)       t24 with p12, ``scripts/flat_timing.py``
 port skew after the tree, FF / SS (estimated)              6.6 / 17.0 ps                  t15
 port skew after route, FF / SS (flow reports)              8.6 / 9.3 ps                   t15
 port skew in sign-off, SS / TT / FF (limit 47.06 ps)       16.4 / 17.7 / 17.3 ps          t15
@@ -139,29 +139,33 @@ The list is the layout as built. The specification, Pins, still places the strob
 Figures by revision
 -------------------
 
-A0 is t15's database after its closure ECO, which ``make signoff`` rebuilt byte for byte (t16, t18), and whose release run passed again on t18's rebuild (t19). B0 is t19's database after three ECO rounds (the first two as ``make b0-top`` at 5e37ecf, the third at 1fa87d8). Its bounds are counted on the 41,723 instances of the A0 database.
+A0 is t22's database after its closure ECO (``7_eco.odb`` e6a776fa), which ``make signoff`` rebuilt byte for byte in t24, whose release run passed there. B0 is t23's database after three ECO rounds (``7_b0.odb`` f2725d11), rebuilt byte for byte in t24 on the partition's new B0 views. Its bounds are counted on the 41,265 instances of the A0 database.
 
 =========================================  ============================  ==================================
-figure                                     A0 (t15, t16, t19)            B0 (t19)
+figure                                     A0 (t22, t24)                 B0 (t23, t24)
 =========================================  ============================  ==================================
-setup func SS / TT / FF                    +1.9 / +133.4 / +195.4 ps     +4.5 / +140.5 / +199.4 ps
-setup shift SS / TT / FF                   +165.5 / +358.0 / +466.2 ps   +187.3 / +370.2 / +473.9 ps
-hold at SS / FF (5 ps A0, 10 ps B0)        +4.5 / +3.0 ps                +3.3 / +2.1 ps
-worst max transition at SS (150 / 110 ps)  134.7 ps, a data pin          106.3 ps (``wire1047/A``)
-cells added or resized (B0 at most 1,251)  236 added by the closure ECO  571 added, 74 resized (645, 1.55%)
-cells moved (B0 at most 417)               none                          17
-B0 delta on the first clock-tree database  1.17% (limit 1.5%)            n/a
+setup func SS / TT / FF                    +4.7 / +156.9 / +211.4 ps     +8.7 / +169.9 / +218.8 ps
+setup shift SS / TT / FF                   +178.4 / +369.6 / +476.1 ps   +214.0 / +390.6 / +487.6 ps
+hold at SS / FF (5 ps A0, 10 ps B0)        +3.0 / +3.15 ps               +4.0 / +3.3 ps
+worst max transition at SS (150 / 110 ps)  134.2 ps (``_47014_/B``)       99.9 ps (``wire5813/A``)
+cells added or resized (B0 at most 1,237)  227 by the closure ECO        817 added, 99 resized (916, 2.22%)
+cells moved (B0 at most 412)               5 by the closure ECO          29
+B0 delta on the first clock-tree database  1.15% (limit 1.5%)            n/a
 IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 1.14% / 1.27%
-port skew at SS, sign-off                  16.4 ps                       15.2 ps
-clock-pin slew at TT                       37.7 ps                       38.1 ps
-flat timing, setup at SS / hold at SS      +1.9 / +4.5 ps                +4.5 / +3.3 ps
-SLVT share (at most 28%)                   1.36%                         1.57%
+port skew at SS, sign-off                  24.5 ps                       20.2 ps
+clock-pin slew at TT                       39.3 ps                       40.4 ps
+flat timing, setup at SS / hold at SS      +8.0 / +3.0 ps                +8.7 / +4.0 ps
+flat timing, hold at FF                    -0.0 ps (fails)               +1.0 ps
+``u_part0`` port registers against top's   +30.0 ps at SS (fails)        +32.0 ps at SS (fails)
+SLVT share (at most 28%)                   1.37%                         1.70%
 power at TT                                198.5 mW                      198.8 mW
 scan shift simulation                      passes, five chains           passes, five chains
 =========================================  ============================  ==================================
+
+The figures are t24's sign-off runs' and steps' (``runs/t24.rst``). The top's B0 setup goals, A0's slack in each mode and corner, are met; t23's B0 missed them at func TT and FF by 0.37 ps, on the path from ``u_part0``'s view arc to ``scan_out[0]`` into its lockup latch, until the partition's B0 took its scan outputs one threshold faster (the partition's note).
 
 Open items
 ----------
 
 - B0's ECO takes three rounds (t19, the third attempt). Its sessions read the kit's Liberty, where no clock reaches the registers behind the clock gates in shift mode (a probe on ``u_channelizer.u_polyphase.g_group[1].u_gate.u_icg``, t19); the sign-off run's copy of that Liberty drops the ``when`` condition of the gates' CLK to GCLK fall arc and times them. The third round's shift floor at TT, whose reference register is behind that gate, therefore judged nothing; the run's shift TT slack (+370.2 ps) is above A0's.
-- The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.
+- Flat timing fails on this layout. At A0, hold at FF is -0.0 ps on ``u_router.sym_data[58]`` into ``u_part0``'s port register ``sym_data_q[58]``, and ``u_part0``'s 207 port registers are clocked 30.0 ps at SS (25.1 ps at FF) after the 206 top registers that face them, against the 30 ps window; B0 reads +32.0 ps at SS. The top's run on the partition's views reads no hold path at FF under +3.15 ps. The top's layout before e513993 read at most +23.1 ps (t15).

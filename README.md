@@ -2,7 +2,7 @@
 
 tandil-bmod is the MF-TDMA burst modulator bank of a satellite return-link transmitter. Four hardened modulator partitions shape and tune four carriers each (QPSK, 8PSK or 16APSK, root-raised-cosine at two samples per symbol, 33.2 Msym/s), and the top combines the 16 carriers with a polyphase synthesis channelizer into one 16-bit I/Q stream of 1.0625 GS/s for the DAC. A frame plan in two ping-pong SRAMs, written over AHB-Lite, sets each carrier's frequency, phase, gain and modulation slot by slot. The target is ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C).
 
-![The top by unit after its closure ECO, run t15: router along the west spine, transform, polyphase and rotator under the spine, the hub's control and the plan SRAMs in the east strip, the four partitions in the L outline](runs/t15.png)
+![The top's B0 database by unit (f2725d11, t23, rebuilt byte for byte in t24): router along the west spine, transform, polyphase and rotator under the spine, the hub's control and the plan SRAMs in the east strip, the four partitions in the L outline](runs/t23.png)
 
 ## Release 1.0.1
 
@@ -12,23 +12,24 @@ Release 1.0.1 completes the hand-off of release 1.0 for chip integration, and me
 - each level and revision hands off its SDCs with the port budgets resolved, one per mode and corner, for a timer without the sign-off command (`make standalone-sdc`; `make check-standalone-sdc` times them against the sign-off runs);
 - every GDS is written without dates, so that one database always gives one sha256 (`make gds-repeat`);
 - the stream router lets no accepted beat wait behind another carrier's almost-full queue (`s_axis_tready` is low while any queue is almost full), the broadcaster wraps to slot 0 when the active bank's slot count is lowered below the slot on the air, and a pulse on `rst_n` shorter than one `hclk` period ends a core-side access with ERROR instead of hanging the bus (e513993, with a directed part in the backpressure, changeover and core_reset runs). The partition's RTL is unchanged, and the top was laid out again from its new RTL (t22);
+- the partition's second B0 round takes the cells between each scan chain's tail and its scan output one threshold faster (c8b36b7): the views keep the scan arcs without a condition on `test_mode`, so the top's func modes time them with no cell of their own on the path, and the later B0 clock of the partition had left the top's B0 0.37 ps under A0's func setup at TT and FF (t23);
 - the B0 ECO's sessions time every register that sign-off times: the kit's clock gates pass no rising edge in OpenSTA while SE or ENA is held at 1, so the B0 rounds open the held pins (`eco/clock_gates.tcl`), and `make count-untimed` counts the registers that each repair session leaves untimed.
 
-State of release 1.0.1. t22 is `SIGNOFF_FLAGS=--release make signoff` at 4ffa502, in a clone whose build folder held only the partition's routed database of the same commit, at 8 threads for the flows, 4 for the partition's lane and 6 for the top's side steps (`runs/t22.rst`). The session ended in the top's B0 release run.
+State of release 1.0.1. t24 is `SIGNOFF_FLAGS=--release make signoff` at c8b36b7 on a new machine whose build folder started empty; the partition's flow, views, B0 ECO and A0 run and the top's flow were started by hand at 6650e04 and c8b36b7 just before it, and it found them up to date by their keys. Threads: 8 for the flows, 4 for the partition's lane, 6 for the top's side steps (`runs/t24.rst`). Every A0 database came out as t22's byte for byte, and the top's B0 as t23's. Flat timing fails on the top's layout from e513993's RTL (t22's, rebuilt in t24), so the release is not closed.
 
 | level | revision | state | sign-off run | verdict | run, commit |
 |---|---|---|---|---|---|
-| partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t22 at 4ffa502: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
-| partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW | t22 at 4ffa502: `7_b0.odb` 9a6db328 (p14's), with the gates opened |
-| top | A0 | closed | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +4.7 ps, hold +3.0 ps, 198.53 mW (after `--record` renewed the record, d338274: the run inside `make signoff` failed on record alone, 344 excepted endpoints against 336) | t22: `7_eco.odb` e6a776fa, GDS 8d63e379, from 4ffa502's RTL; release run by hand at d338274 |
-| top | B0 | open | `signoff run signoff/tandil_bmod_b0.toml --release` | its three B0 rounds on t22's A0 ended (95 min); its release run was under way when the session ended | t21's B0 (6f3e165d) is of the RTL before e513993 |
-| both | A0, B0 | open | `make handoff` | `doc/handoff_manifest.csv` still lists t21's 86 files, whose top rows are of the RTL before e513993 | rewritten by the next `make signoff` |
+| partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t24 at c8b36b7: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
+| partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW, 295 cells changed (record renewed at a2b23c4) | t24: `7_b0.odb` 29103c62, GDS 8c7cd118, with the scan outputs one threshold faster |
+| top | A0 | sign-off run passes; flat timing fails | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +4.7 ps, hold +3.0 ps, 198.53 mW. Flat timing: hold -0.0 ps at FF (`u_router.sym_data[58]` to `u_part0`'s port register) and `u_part0`'s port registers +30.0 ps after the top's at SS, against a 30 ps window | t24 at c8b36b7: `7_eco.odb` e6a776fa, GDS 8d63e379 (t22's) |
+| top | B0 | sign-off run: see t24; flat timing fails | `signoff run signoff/tandil_bmod_b0.toml --release` | in `make signoff`, with t23's two pending goal rows: every goal met (func TT +169.9 ps against A0's +156.85, FF +218.8 against +211.43), so only the rows failed; the list was emptied (0f9b011) and the run was made again by hand (`runs/t24.rst`). Flat timing: `u_part0`'s port registers +32.0 ps after the top's at SS | t24: `7_b0.odb` f2725d11 (t23's), GDS 11eb7652 |
+| both | A0, B0 | open | `make handoff` | see `runs/t24.rst` | t24 |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
 A sign-off run counts one check more where the locked limits' source is beside the checkout: its `lock` check compares the limits with that source, and is not applicable in a checkout on its own. The counts below are those of a run with the source; a checkout on its own gives one less.
 
-`make signoff`'s critical path at the pinned thread counts is the partition's build, the top's build, its closure ECO, the first minutes of the top's A0 run, the top's three B0 rounds and the top's B0 run, then flat timing, the top's views, the stand-alone SDCs and the hand-off. In t21 these took 32, 46, 20, 5, 80 and 32 minutes (in t22, on a machine about half as fast, 81, 105 and 39 minutes for the first three), and `make signoff` at fb1c650 (which did not yet have the last three steps) 3 h 58 min from an empty build folder; on the machine of t18 to t20 the same steps took about twice as long (101 minutes for the top's build, 3 h 37 min for the B0 rounds in t19), about 9 hours in all, more than one working session. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
+`make signoff`'s critical path at the pinned thread counts is the partition's build, the top's build, its closure ECO, the first minutes of the top's A0 run, the top's three B0 rounds and the top's B0 run, then flat timing, the top's views, the stand-alone SDCs and the hand-off. In t21 these took 32, 46, 20, 5, 80 and 32 minutes (in t22, on a machine about half as fast, 81, 105 and 39 minutes for the first three; in t24, 35, 55, 20, 5, 74 and 42 minutes), and `make signoff` at fb1c650 (which did not yet have the last three steps) 3 h 58 min from an empty build folder; on the machine of t18 to t20 the same steps took about twice as long (101 minutes for the top's build, 3 h 37 min for the B0 rounds in t19), about 9 hours in all, more than one working session. Every stage is keyed on the content of its inputs, so a `make signoff` started again in the same build folder goes on from the first stage whose inputs changed.
 
 ## Release 1.0
 
@@ -47,27 +48,27 @@ The hand-off is in place: `doc/handoff_manifest.csv` lists the 50 files of both 
 
 ## Targets and measured figures
 
-Figures are the sign-off runs' unless the last column names a script. The A0 figures of t16 and t18 are p12's and t15's, since the databases are the same. The top's figures are of its layout before e513993 (t15 to t21), except where a row names t22, whose top was laid out from the mended RTL; the partition's are the same in t22.
+Figures are the sign-off runs' unless the last column names a script. The partition's A0 is p12's database (rebuilt byte for byte in t16, t18, t22 and t24), and its B0 is t24's. The top's figures are of its layout from e513993's RTL (t22's databases, rebuilt byte for byte in t24) where a row names t22 or t24; a row that names only t15 to t21 is of the layout before e513993 and was not measured again.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +4.7 ps (t22; +1.9 ps in t16, `u_sequencer.running` to `ctx_run`); flat +1.9 ps (t16) | p12, t16, t22, `scripts/flat_timing.py` |
-| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +3.0 ps (t22; +4.5 ps at SS and +3.0 ps at FF in t16); flat +4.5 ps at SS, +3.0 ps at FF (t16) | p12, t16, t22, `scripts/flat_timing.py` |
-| hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +2.1 ps at FF, +5.5 ps at TT, +3.3 ps at SS; flat +3.3 ps at SS, +3.0 ps at FF | p14, t19, `scripts/flat_timing.py` |
-| setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top: func +4.5/+140.5/+199.4 ps against +1.9/+133.4/+195.4 ps, shift 7.7 to 21.8 ps over A0; flat +4.5 ps at SS | p14, t19, `eco/reports/`, `scripts/flat_timing.py` |
-| B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 285 (0.92%) and 21; top 645 (1.55%) and 17 | p14, t19 |
+| core clock at SS, 0.63 V, 100 C | 1.0625 GHz, WNS >= 0 at sign-off | partition +8.0 ps; top +4.7 ps; flat +8.0 ps | t24, `scripts/flat_timing.py` |
+| hold at 5 ps uncertainty (A0) | no hold miss | partition +7.0 ps; top +3.0 ps at SS, +3.15 ps at FF; flat +3.0 ps at SS, **-0.0 ps at FF (missed)**, on `u_router.sym_data[58]` into `u_part0`'s port register | t24, `scripts/flat_timing.py` |
+| hold at 10 ps uncertainty (B0) | no hold miss | partition +3.6 ps at FF, +7.4 ps at TT, +10.4 ps at SS; top +3.3 ps at FF, +4.3 ps at TT, +4.0 ps at SS; flat +4.0 ps at SS, +1.0 ps at FF | t24, `scripts/flat_timing.py` |
+| setup in B0 | at least A0's in every mode and corner | partition: func SS/TT/FF +19.7/+188.1/+231.2 ps against +8.0/+169.5/+217.5 ps, shift 13.7 to 25.1 ps over A0; top: func +8.7/+169.9/+218.8 ps against +4.7/+156.9/+211.4 ps, shift 11.5 to 35.5 ps over A0; flat +8.7 ps at SS | t24 (the top's B0 run in `make signoff`), `eco/reports/`, `scripts/flat_timing.py` |
+| B0 ECO changes | added and resized at most 3%, moved at most 1% of A0's instances | partition 295 (0.96%) and 21; top 916 (2.22% of 41,265) and 29 | t24 |
 | SRAM-input hold (B1) | met at FF and SS | partition +45.8 ps at FF, +130.6 ps at SS; the plan SRAMs pass in the top's run | p12, t16 |
-| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.7 ps at SS with no clock pin over; B0: partition 106.1 ps, top 106.3 ps | p12, t16, p14, t19 |
-| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps (B0 32.0 ps); top 37.7 ps on 5,027 pins (B0 38.1 ps) | p12, p14, t16, t19 |
+| max transition | 150 ps (A0), 110 ps (B0) | A0: partition 118.5 ps, top 134.2 ps at SS; B0: partition 106.1 ps, top 99.9 ps | p12, p14, t24 |
+| clock-pin slew | 60 ps at TT (ASAP7 sign-off) | partition 32.2 ps (B0 32.0 ps); top 39.3 ps on 5,027 pins (B0 40.4 ps) | p12, t24 |
 | port budgets | stream 425 ps, strobe 470 ps, DAC 330 ps, AHB 2.0 ns | in the SDCs from the mean clock arrival; both levels pass | p12, t16 |
-| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps (B0 8.3 ps); top 16.4 ps at SS, 17.7 ps at TT, 17.3 ps at FF (B0 15.2, 16.7, 16.5 ps) | p12, p14, t16, t19 |
-| partition port registers against the top's | within 30 ps | at most 23.1 ps (`u_part2`, SS) and 16.4 ps (FF); B0 23.3 ps and 16.5 ps | t16, t19, `scripts/flat_timing.py` |
-| SLVT share | at most 28% | A0: partition 1.22%, top 1.4%; B0: partition 1.45%, top 1.57% | t18, t16, p14, t19, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.3% before the ECO's 230 (B0 3.64%) | t18, t15, p14, t19, `scripts/check_targets.py` |
+| port registers | within 30 ps of the registers' mean arrival | partition 8.1 ps (B0 8.3 ps); top 24.5 ps at SS, 23.0 ps at TT, 21.3 ps at FF (B0 20.2, 17.7, 17.0 ps) | p12, p14, t24 |
+| partition port registers against the top's | within 30 ps | **missed**: `u_part0` +30.0 ps at SS and +25.1 ps at FF (B0 +32.0 ps and +26.1 ps); the other three at most +17.8 ps | t24, `scripts/flat_timing.py` |
+| SLVT share | at most 28% | A0: partition 1.22%, top 1.37%; B0: partition 1.48%, top 1.70% | t24, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area per level | partition 3.46% (B0 3.45%), top 3.08% (B0 3.32%) | t24, `scripts/check_targets.py` |
 | partition utilization | 52%, square | 53.6% (cells and SRAMs over the core), 118.8 um square core, 14,631 um2 outline | p12, t18, `scripts/check_targets.py` |
-| top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, `scripts/check_targets.py` |
-| B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.17% | t18, t16, `scripts/check_b0_delta.py` |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps (B0 the same) | p12, p14, t16, t19 |
+| top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, t24, `scripts/check_targets.py` |
+| B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.15% | t24, `scripts/check_b0_delta.py` |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps (B0 the same) | p12, p14, t24 |
 | symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t16, t18 |
 | DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t16, t18 |
 | partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12, t18 |
@@ -79,28 +80,26 @@ Figures are the sign-off runs' unless the last column names a script. The A0 fig
 
 RTL is frozen at 23b3d09, with two later changes. e513993 mends three faults of the top's RTL (stream router, broadcaster, fabric bridge; see Release 1.0.1), and the top was laid out again from it in t22. The earlier one is what t12's equivalence report called for: the top's RTL wires the partitions' scan chains and their lockup latches (`rtl/tandil_bmod.sv`), so that synthesis and layout agree on every partition scan input. It changes no functional path (the equivalence and RTL checks compare with `scan_en` and `test_mode` low, and pass).
 
-A0 passes at both levels. The top's closure ECO (`make eco-top`) moves the clock port's two far loads behind a buffer at the pin and adds 235 slew and hold buffers on the routed database. Each class that t12 had left open was fixed at its cause:
+A0's sign-off runs pass at both levels; flat timing of the top from e513993's RTL does not (see Open). The top's closure ECO (`make eco-top`) moves the clock port's two far loads behind a buffer at the pin and adds 235 slew and hold buffers on the routed database. Each class that t12 had left open was fixed at its cause:
 
 - the power grid: an M8/M9 mesh with via stacks on every partition pin's midpoint, fed from the bump array (`flow/scripts/power_sources.py`), with cut pitches and pads that the deck accepts (`flow/scripts/top_pdn.tcl`);
 - the clock tree: a buffer at the clock pin, every attachment routed with repeaters along macro-free paths, long tree wires repaired, and each partition pin and port-register group aimed at both corners;
 - setup: the strobe pins and registers over the east strip beside the sequencer, so that its one-cycle loop stays local;
 - constraints and equivalence: the partition's views keep their scan arcs, the scan ports have their functional budgets, and the chains are wired in the RTL.
 
-B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-partition`, `make b0-top`), with logic, clock tree, registers, SRAMs, pins and outline frozen. Its first round repairs slew and hold on the A0 run's extraction, and mends the pins that the extraction puts over 110 ps less 3% on nets that the repair left, since the repair judges slew on placement estimates. The partition's second round starts from the first round's database and extraction and raises every mode and corner to A0's setup slack plus 2 ps by swapping data cells of the worst paths one threshold faster, which keeps their footprint, pins and wires. The top takes three rounds: its second repairs slew, setup and hold on the first round's extraction (t17's one round had left setup at -10.4 ps and 11 pins over 110 ps), and its third makes up by threshold swaps alone the setup that the second round's routed buffers cost (-3.2 ps at SS in t19), with each corner's floor judged on the A0 run's reference registers for the port budgets of that mode and corner. Each level's ECO report (`eco/reports/`) lists every instance added, resized and moved, and setup per mode and corner before and after.
+B0 is an ECO on each level's A0 database (`eco/eco_repair.tcl` through `make b0-partition`, `make b0-top`), with logic, clock tree, registers, SRAMs, pins and outline frozen. Its first round repairs slew and hold on the A0 run's extraction, and mends the pins that the extraction puts over 110 ps less 3% on nets that the repair left, since the repair judges slew on placement estimates. The partition's second round starts from the first round's database and extraction and raises every mode and corner to A0's setup slack plus 2 ps by swapping data cells of the worst paths one threshold faster, which keeps their footprint, pins and wires; it also takes the cells between each chain's tail and its scan output one threshold faster, since the views keep the scan arcs unconditioned and the top's func modes, which have no cell of their own on those paths, would otherwise see them longer than A0's (t23, t24). The top takes three rounds: its second repairs slew, setup and hold on the first round's extraction (t17's one round had left setup at -10.4 ps and 11 pins over 110 ps), and its third makes up by threshold swaps alone the setup that the second round's routed buffers cost (-3.2 ps at SS in t19), with each corner's floor judged on the A0 run's reference registers for the port budgets of that mode and corner. Each level's ECO report (`eco/reports/`) lists every instance added, resized and moved, and setup per mode and corner before and after.
 
 Open:
 
+- flat timing fails on the top's layout from e513993's RTL (t22's databases, rebuilt byte for byte in t24; `scripts/flat_timing.py` in t24's `make signoff`). At A0, hold at FF is -0.0 ps on `u_router.sym_data[58]` into `u_part0`'s port register `sym_data_q[58]` (the top's own run, on the partition's views, reads no hold path at FF under +3.15 ps), and `u_part0`'s 207 port registers are clocked 30.0 ps at SS (25.1 ps at FF) after the 206 top registers that face them, against a 30 ps window; B0 reads +32.0 ps at SS. t16's top, before e513993, read at most +23.1 ps. The top's clock attachment aims each partition's clock pin by the port-register latency of its views, and flat timing reads these crossing paths at least 3.2 ps worse than the top's run does. Either the closure ECO aims `u_part0`'s pin some picoseconds later, or it holds the paths into the partitions to a margin. Each changes the top's A0 database, and so the A0 run, the B0 rounds and both release runs, about 3 hours on t24's machine, which did not fit in t24's session.
 - `make signoff` from an empty build folder took 3 h 58 min in t21; on the machine of t18 to t20, which ran the flows about half as fast, its critical path comes to about 9 hours, more than one working session. Its stages are keyed on content, so a run started again in a build folder that outlived its session goes on from where it stopped. The top's three B0 rounds (80 minutes in t21: 50, 25 and 5) were not shortened: their result depends on the router's thread count and on which nets each round routes again, and the first round's DRT-1231 retry (about a third of that round) is the router's own stop on a pin that it did not touch.
 - the top's views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 47 ps at A0 and 50 ps at B0, at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20; `doc/views/tandil_bmod_b0_port_arcs.txt`, t21).
 - the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12 and again in t22, 81 minutes).
-- the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21), not p13's 88d0e2b2; its second round gives p14's database; the cause of the first difference was not looked for.
-
-Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), and the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`).
-
-- the top's B0 release run on t22's A0, flat timing of both revisions, the top's scans, targets, views and stand-alone SDCs, and the hand-off have not run on the new top: t22's `make signoff` had built the top's B0 (95 minutes) and was in its release run when the session ended. Its stages are keyed on content, so the next `make signoff` in the same build folder starts with the sign-off runs and finds both B0 databases up to date. The B0 record (`runs/signoff.csv`) still has 336 excepted endpoints, t19's figure; the new reset synchronizer gives 344 at A0, so the B0 record needs its own `--record` run before its release run can pass.
-- the hand-off manifest (`doc/handoff_manifest.csv`) is t21's, written by `make handoff` by hand at 54d61ba; its partition rows still hold, and its top rows describe the top before e513993.
+- the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21 and t24), not p13's 88d0e2b2; its second round gave p14's database until c8b36b7 added the scan outputs' swaps; the cause of the first difference was not looked for.
 - a stage's content key reads the SPEFs of a sign-off run without their `*DATE` line (`flow/scripts/stamp.py`, from the commit after ec6d8b5). Before that, every sign-off run that extracted again started the ECO stages again: in t21's second `make signoff`, in the same build at ec6d8b5, the closure ECO ran again and gave ba578c19 byte for byte, and the B0 stages were running again when this was written. The change alters the keys of the stages that read SPEFs (closure ECO, B0 rounds, the top's views) once, so a build folder from before it runs them once more.
 - the key of the top's B0 rounds takes the round 3 setting `TYPICAL_LIB_FILES='$(TC_NLDM_LIB_FILES) ...'` inside double quotes, so the shell expands the make references as empty commands ('not found' on stderr); the key is the same at every run, and is left so that the B0 stages keep their keys.
+
+Closed in 1.0.1: the GDS files carry no date (t20, `make gds-repeat`), the B0 ECO's sessions time the registers behind held clock gates (t20, `make count-untimed`), and the top's B0 meets A0's setup in every mode and corner again, with the partition's scan outputs one threshold faster (t24).
 
 `doc/integration_partition.rst` and `doc/integration_top.rst` are the integration notes.
 
@@ -111,11 +110,11 @@ The bench (12 runs, with the directed parts for the three mends in backpressure,
 | `scripts/check_spectrum.py` | every carrier inside its own channel, none across the band edge | passes; in CI with a run that must fail |
 | `scripts/check_floorplan.py` | partition outline, utilization, keep-outs, pin edge and order, macro orientation, scan flops, routing layers | passes; in CI with a run that must fail |
 | `flow/scripts/ci_check.py` | SDC read warnings, unconstrained endpoints, macro placement, supplies | passes; in CI |
-| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on p12, t15's ECO netlist (five chains, 21,813 flops), p14, t17 and t19's B0 |
+| `scripts/check_scan.py` | a shift simulation through every chain, partition and top | passes on both levels' A0 and B0 netlists in t24 (the top's five chains, 21,812 flops) |
 | `scripts/check_xprop.py` | no unknown control output after reset, DAC samples known (Icarus, synthesized netlists) | passes |
-| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on p12, t15, p14, t17 and t19's B0 |
-| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | passes on t15 with p12 at SS and FF in both modes (t16, t19), and on t19's B0 with p14 with the B0 SDCs; on t17 with p13 it failed at SS in func (-10.4 ps) |
-| `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.17%) |
+| `scripts/check_targets.py` | SLVT share, hold-buffer share, utilization and square outline, top channels and spine | passes on both levels' A0 and B0 databases in t24 |
+| `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | **fails** in t24 on the top from e513993's RTL: A0 hold -0.0 ps at FF (both modes) and `u_part0`'s insertion +30.0 ps at SS (both modes); B0 `u_part0`'s insertion +32.0 ps at SS (both modes); B0 at FF passes in both modes. It passed on t15 with p12 (t16, t19) and on t19's B0 with p14 |
+| `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.15%; t24) |
 | `scripts/check_b0_sdc.py` | the B0 SDCs set 10 ps of hold uncertainty and 110 ps of transition (B3) | passes on all four |
 | `scripts/count_untimed.tcl` | register clock pins that each repair session of the flow and the ECO leaves without a clock edge, per level, mode and corner | 0 in every repair session, and in the B0 rounds' figures and floors with the held gates opened (t20 at both levels, t21 at the partition) |
 | `scripts/gds_records.py` (`make gds-repeat`) | the partition's final database streamed twice gives one sha256, and differs from ORFS's dated stream in the dates alone | passes (t20, t21) |
