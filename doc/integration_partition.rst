@@ -167,5 +167,4 @@ The views keep the scan arcs without a condition on ``test_mode``, so the top's 
 Open items
 ----------
 
-- The top's B0 is built on p14's views and signed off (t19, the top's note).
-- The GDS carries the stream writer's date, so its sha256 differs from build to build while the database's stays.
+- The top's B0 on t24's views passes its sign-off run (t24). Flat timing of the top with the partition fails at both revisions on ``u_part0``'s boundary (the top's note); the fix lies in the top's clock attachment or hold repair, not in the partition.

@@ -30,7 +30,7 @@ stand-alone SDCs                 ``tandil_bmod_{func,shift}_``     ``tandil_bmod
 sign-off run                     ``build/signoff/top``             ``build/signoff/tandil_bmod_b0``
 ===============================  ================================  ============================================
 
-``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top's own views are written by ``make top-views`` (``flow/top/views.mk``) into ``build/views/top/A0`` and ``build/views/top/B0``: a LEF whose boundary is the L (an OVERLAP polygon, with obstructions on M1 to M9 over the L alone, so that the notch stays free for the DAC interface block), every signal pin on its layer and place, and the M9 straps, where the bumps land, as supply pins; and Liberty at slow, typical and fast with the clock pins' insertion delay. ``scripts/check_top_views.py`` compares the LEF with the database and the pin order. The views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 47 ps at A0 and 50 ps at B0, at SS (``doc/views/tandil_bmod_a0_port_arcs.txt``, t20; ``doc/views/tandil_bmod_b0_port_arcs.txt``, t21). The hand-off recipe takes both revisions' views, with each revision's insertion delays (``clock_insertion.txt``) and port-arc comparison (``port_arcs.txt``); the B0 views are written from the top's B0 database and its sign-off run. The top's clock insertion to its port registers in t20, from the pin without its driver, is 472 to 500 ps (mean 482 ps) at SS, 363 to 386 ps (371 ps) at TT and 300 to 320 ps (307 ps) at FF on ``clk``, and 59 to 66 ps, 45 to 50 ps and 37 to 41 ps on ``hclk``; t21 wrote the same A0 figures again. At B0 (t21) ``clk`` is 470 to 496 ps (mean 480 ps) at SS, 361 to 383 ps (369 ps) at TT and 298 to 318 ps (305 ps) at FF, and ``hclk`` is as at A0. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
+``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top's own views are written by ``make top-views`` (``flow/top/views.mk``) into ``build/views/top/A0`` and ``build/views/top/B0``: a LEF whose boundary is the L (an OVERLAP polygon, with obstructions on M1 to M9 over the L alone, so that the notch stays free for the DAC interface block), every signal pin on its layer and place, and the M9 straps, where the bumps land, as supply pins; and Liberty at slow, typical and fast with the clock pins' insertion delay. ``scripts/check_top_views.py`` compares the LEF with the database and the pin order. The views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 53.9 ps at A0 and 52.9 ps at B0, at SS (``doc/views/tandil_bmod_a0_port_arcs.txt`` and ``doc/views/tandil_bmod_b0_port_arcs.txt``, t24). The hand-off recipe takes both revisions' views, with each revision's insertion delays (``clock_insertion.txt``) and port-arc comparison (``port_arcs.txt``); the B0 views are written from the top's B0 database and its sign-off run. The top's clock insertion to its port registers in t24, from the pin without its driver, is 435 to 491 ps (mean 452 ps) at SS, 336 to 380 ps (350 ps) at TT and 279 to 316 ps (291 ps) at FF on ``clk``, and 57 to 64 ps, 44 to 49 ps and 36 to 40 ps on ``hclk``. At B0 (t24) ``clk`` is 435 to 483 ps (mean 452 ps) at SS, 336 to 374 ps (350 ps) at TT and 279 to 311 ps (291 ps) at FF, and ``hclk`` is as at A0. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
 
 The stand-alone SDCs serve a timer without the sign-off command, which the project's SDCs need for ``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``). ``scripts/write_standalone_sdc.py`` writes one per mode and corner from the project's SDC of that revision (a B0 SDC with its A0 SDC written in), with each budget's ``-reference_pin`` the register that the sign-off run chose at that corner (its ``timing/<mode>/<corner>/effective.sdc``), the session settings that the sign-off run makes (propagated clocks, on-chip variation), and in shift the held ``scan_en`` and ``test_mode`` set below the port on every pin that it reaches but the clock gates' own, since OpenSTA drops the kit clock gate's rising CLK to GCLK arc while either is held at 1. The writer refuses an SDC that differs from the one that the run read. ``make check-standalone-sdc`` (``scripts/check_standalone_sdc.py``) reads each one in a plain OpenSTA session with the hand-off netlist, that corner's SPEF, the kit's Liberty and the partition's views, fails on any warning, and holds the worst setup and hold to the sign-off run's within 1 ps and the count of registers without a clock to the run's.
 

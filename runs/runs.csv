@@ -35,3 +35,4 @@ t19,2026-12-21,top,B0 ECO in three rounds on t18's A0 database (second attempt's
 t20,2026-12-22,both,make signoff on a hand-started build at c1699dd (A0 databases byte for byte; dateless GDS; partition A0 and B0 and top A0 release runs SIGNOFF PASS; top B0 not finished),1.9,0.0,3.0,0,0,5833.8,,
 t21,2026-12-22,both,clean make signoff at fb1c650 (40 steps pass; every A0 database and both B0 databases byte for byte; all four release runs SIGNOFF PASS; stand-alone SDCs within 0.000 ps),1.9,0.0,3.0,0,0,5833.8,,
 t22,2026-12-23,both,make signoff at 4ffa502 with the mended top RTL (partition A0 and B0 byte for byte and SIGNOFF PASS; new top A0 SIGNOFF PASS after the record was renewed; top B0 built, its release run unfinished at the stop),4.7,0.0,3.0,0,0,5795.4,,
+t24,2026-12-23,both,make signoff at c8b36b7 from an empty build folder (every A0 database t22's and the top B0 t23's byte for byte; partition B0 with its scan outputs one threshold faster; partition A0 and B0 and top A0 release runs SIGNOFF PASS; the top B0 meets every setup goal; flat timing fails on the new top: A0 hold -0.0 ps at FF and u_part0 insertion +30.0 ps at SS),4.7,0.0,3.0,0,0,5795.4,,

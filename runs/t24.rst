@@ -46,3 +46,80 @@ Steps
    * - top B0 rounds (``make b0-top NUM_CORES=6``)
      - round 1 added 779, resized 77, moved 29; round 2 added 38, resized 10; round 3 swapped 12. ``7_b0.odb`` f2725d11, t23's byte for byte, GDS 11eb7652 (with the new partition B0 layout). The rounds' last figures: func SS +8.7, TT +169.9, FF +218.8 ps; shift SS +211.6, TT +388.9, FF +486.8 ps
      - 74 min
+   * - top B0 release run in ``make signoff`` (at c8b36b7, with t23's two pending goal rows)
+     - ``SIGNOFF FAIL tandil_bmod_b0: 30 passed; failed: goals``, on the rows alone: ``nothing fails under the pending row tandil_bmod_b0:goals:setup_slack_func_TT_ns: remove the row``, and the same for FF. setup +8.7 ps, hold +3.3 ps, 198.82 mW, 916 cells changed, record 18 of 18
+     - 42 min
+   * - top B0 release run (``signoff run signoff/tandil_bmod_b0.toml -j 6 --release --out build/signoff/tandil_bmod_b0_release``, by hand at 0f9b011 with the pending list empty)
+     - ``SIGNOFF PASS tandil_bmod_b0: 31 passed``; func SS/TT/FF +8.7/+169.9/+218.8 ps against A0's +4.65/+156.85/+211.43 ps, shift +214.0/+390.6/+487.6 ps against +178.4/+369.6/+476.1 ps; hold +3.3 ps at FF
+     - 40 min
+   * - flat timing, 8 runs (``scripts/flat_timing.py``)
+     - 2 pass (B0 at FF, both modes), 6 fail; see below
+     - 12 min
+   * - the top's scans, targets, B0 delta, untimed counts
+     - pass: 21,812 scan flops in five chains at A0 and B0; SLVT 1.37% and 1.70%, hold buffers 3.08% and 3.32%, channels and spine 12.00 um; B0 delta 1.15%; 0 untimed registers with the gates opened
+     - 12 min
+   * - the top's views, their LEF check and its bad input; stand-alone SDCs and their bad input
+     - pass; the 72 stand-alone figures equal the sign-off runs' to 0.000 ps
+     - 12 min
+   * - A0 baseline, ECO reports, pin order, hand-off (in ``make signoff``)
+     - pass; ``make signoff`` ended ``signoff: 38 passed, 7 failed`` (the B0 release run and six flat runs). The hand-off and the ECO reports were written again by hand with ``B0_TOP_RUN=build/signoff/tandil_bmod_b0_release`` at 0f9b011: 86 files, every row from a SIGNOFF PASS run
+     - 3 min
+
+Flat timing
+-----------
+
+Both netlists and every SPEF as the sign-off runs wrote them, one corner and mode a session. The window is the specification's 30 ps between each partition's port registers and the top registers that face them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup
+     - hold
+     - ``u_part0`` insertion against the top's
+     - verdict
+   * - A0 SS func / shift
+     - +8.0 / +669.0 ps
+     - +3.0 ps
+     - +30.0 ps
+     - fail (insertion)
+   * - A0 FF func / shift
+     - +290.9 / +802.0 ps
+     - -0.0 ps
+     - +25.1 ps
+     - fail (hold)
+   * - B0 SS func / shift
+     - +8.7 / +669.2 ps
+     - +4.0 ps
+     - +32.0 ps
+     - fail (insertion)
+   * - B0 FF func / shift
+     - +295.4 / +802.1 ps
+     - +1.0 ps
+     - +26.1 ps
+     - pass
+
+The other partitions read +15.9, -2.6 and +16.0 ps at A0 SS. The hold miss at A0 FF, from ``build/flat/a0/FF_func/FF_func/flat_timing.log``::
+
+    Startpoint: u_router.sym_data[58]$_DFF_P_
+    Endpoint: u_part0/sym_data_q[58]$_DFF_P_
+                          286.2  286.2   clock network delay (propagated)
+       2    4.6   32.9   39.9  326.1 ^ u_router.sym_data[58]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       3   11.9   17.3   10.0  336.1 v _57990_/Y (INVx8_ASAP7_75t_R)
+       1    6.0   18.2   23.7  359.8 v u_part0/input173/Y (BUFx2_ASAP7_75t_L)
+                  22.4    4.3  364.1 v u_part0/sym_data_q[58]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          363.8  363.8   clock network delay (propagated)
+                            5.0  368.8   clock uncertainty
+                           -8.3  360.6   clock reconvergence pessimism
+                            3.5  364.1   library hold time
+                                 0.0   slack (VIOLATED)
+
+The top's own A0 run, on the partition's views, reads no hold path at FF under +3.15 ps. ``u_part0``'s port registers are clocked 30 ps after the top's registers that feed them. That lengthens the hold requirement on exactly these paths, and t16's top, before e513993, read at most +23.1 ps. The fix is the top's: its closure ECO either aims ``u_part0``'s clock pin a few picoseconds later, or repairs hold on the paths into the partitions to a margin that covers the difference between the views and flat timing. Either one changes the top's A0 database, and with it the A0 release run, the three B0 rounds and the B0 release run: about 3 hours on this machine, more than was left of the session.
+
+Weaknesses and what was not done
+--------------------------------
+
+- Flat timing fails at A0 and B0, as above, so the top is not closed at either revision although both sign-off runs pass.
+- The partition's B0 record was renewed while ``make signoff`` was running (a2b23c4, before the partition's B0 release run read it), and the pending list was emptied after the B0 release run in it (0f9b011). The B0 release run that passes was made by hand, and the hand-off and ECO reports were written again from it.
+- The hand-off manifest's commit column reads ``0f9b011+modified``: ``make signoff`` writes the A0 baseline and the ECO reports before the hand-off step.
+- The weaknesses of t22's tests stand: the router's part depends on the 7-cycle loop, the access-in-flight bound is 16 ``hclk`` cycles against the interface's 3, and the changeover part writes only the fetched slots.

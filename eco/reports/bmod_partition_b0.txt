@@ -16,7 +16,7 @@ shift  FF       6816.3   6830.0
 ## Counts
 start instances  30887
 added            226
-resized          59
+resized          69
 moved            21
 removed          0
 
@@ -307,6 +307,16 @@ output211 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 output212 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 output213 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 output214 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+scan_out0_gate AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+scan_out1_gate AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+scan_out2_gate AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+scan_out3_gate AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+scan_out_0_buffer BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+scan_out_1_buffer BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+scan_out_2_buffer BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+scan_out_3_buffer BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+wire1078 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+wire1079 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
 wire3467 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
 
 ## Moved (instance, cell, from, to)

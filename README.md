@@ -22,8 +22,8 @@ State of release 1.0.1. t24 is `SIGNOFF_FLAGS=--release make signoff` at c8b36b7
 | partition | A0 | closed | `signoff run signoff/bmod_partition.toml --release` | SIGNOFF PASS, 29 checks; setup +8.0 ps, hold +7.0 ps, 40.68 mW | t24 at c8b36b7: `6_final.odb` a7fac416 (the A0 baseline), GDS 3106ad46 |
 | partition | B0 | closed | `signoff run signoff/bmod_partition_b0.toml --release` | SIGNOFF PASS, 30 checks; setup +19.7 ps, hold +3.6 ps, 40.70 mW, 295 cells changed (record renewed at a2b23c4) | t24: `7_b0.odb` 29103c62, GDS 8c7cd118, with the scan outputs one threshold faster |
 | top | A0 | sign-off run passes; flat timing fails | `signoff run signoff/tandil_bmod.toml --release` | SIGNOFF PASS, 30 checks; setup +4.7 ps, hold +3.0 ps, 198.53 mW. Flat timing: hold -0.0 ps at FF (`u_router.sym_data[58]` to `u_part0`'s port register) and `u_part0`'s port registers +30.0 ps after the top's at SS, against a 30 ps window | t24 at c8b36b7: `7_eco.odb` e6a776fa, GDS 8d63e379 (t22's) |
-| top | B0 | sign-off run: see t24; flat timing fails | `signoff run signoff/tandil_bmod_b0.toml --release` | in `make signoff`, with t23's two pending goal rows: every goal met (func TT +169.9 ps against A0's +156.85, FF +218.8 against +211.43), so only the rows failed; the list was emptied (0f9b011) and the run was made again by hand (`runs/t24.rst`). Flat timing: `u_part0`'s port registers +32.0 ps after the top's at SS | t24: `7_b0.odb` f2725d11 (t23's), GDS 11eb7652 |
-| both | A0, B0 | open | `make handoff` | see `runs/t24.rst` | t24 |
+| top | B0 | sign-off run passes; flat timing fails | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks; setup +8.7 ps (func TT +169.9 ps against A0's +156.85, FF +218.8 against +211.43), hold +3.3 ps, 198.82 mW, 916 cells changed. The run inside `make signoff` had failed on t23's two pending goal rows alone (nothing failed under them), so the list was emptied (0f9b011) and the run made again by hand. Flat timing: `u_part0`'s port registers +32.0 ps after the top's at SS | t24: `7_b0.odb` f2725d11 (t23's byte for byte), GDS 11eb7652; release run by hand at 0f9b011 into `build/signoff/tandil_bmod_b0_release` |
+| both | A0, B0 | written; open while flat timing fails | `make handoff` | `doc/handoff_manifest.csv` lists 86 files, every row from a SIGNOFF PASS run | t24: `make handoff B0_TOP_RUN=build/signoff/tandil_bmod_b0_release` by hand at 0f9b011, after `make signoff` had written it from its failing B0 run |
 
 The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
@@ -93,7 +93,7 @@ Open:
 
 - flat timing fails on the top's layout from e513993's RTL (t22's databases, rebuilt byte for byte in t24; `scripts/flat_timing.py` in t24's `make signoff`). At A0, hold at FF is -0.0 ps on `u_router.sym_data[58]` into `u_part0`'s port register `sym_data_q[58]` (the top's own run, on the partition's views, reads no hold path at FF under +3.15 ps), and `u_part0`'s 207 port registers are clocked 30.0 ps at SS (25.1 ps at FF) after the 206 top registers that face them, against a 30 ps window; B0 reads +32.0 ps at SS. t16's top, before e513993, read at most +23.1 ps. The top's clock attachment aims each partition's clock pin by the port-register latency of its views, and flat timing reads these crossing paths at least 3.2 ps worse than the top's run does. Either the closure ECO aims `u_part0`'s pin some picoseconds later, or it holds the paths into the partitions to a margin. Each changes the top's A0 database, and so the A0 run, the B0 rounds and both release runs, about 3 hours on t24's machine, which did not fit in t24's session.
 - `make signoff` from an empty build folder took 3 h 58 min in t21; on the machine of t18 to t20, which ran the flows about half as fast, its critical path comes to about 9 hours, more than one working session. Its stages are keyed on content, so a run started again in a build folder that outlived its session goes on from where it stopped. The top's three B0 rounds (80 minutes in t21: 50, 25 and 5) were not shortened: their result depends on the router's thread count and on which nets each round routes again, and the first round's DRT-1231 retry (about a third of that round) is the router's own stop on a pin that it did not touch.
-- the top's views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 47 ps at A0 and 50 ps at B0, at SS (`doc/views/tandil_bmod_a0_port_arcs.txt`, t20; `doc/views/tandil_bmod_b0_port_arcs.txt`, t21).
+- the top's views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 53.9 ps at A0 and 52.9 ps at B0, at SS (`doc/views/tandil_bmod_a0_port_arcs.txt` and `doc/views/tandil_bmod_b0_port_arcs.txt`, t24).
 - the partition's synthesis key takes every file in `rtl/`, so a change to the top's RTL rebuilds the partition (byte-identical, as in p12 and again in t22, 81 minutes).
 - the partition's first B0 round gives `7_b0_1.odb` d5908e51 (t18, and again in t21 and t24), not p13's 88d0e2b2; its second round gave p14's database until c8b36b7 added the scan outputs' swaps; the cause of the first difference was not looked for.
 - a stage's content key reads the SPEFs of a sign-off run without their `*DATE` line (`flow/scripts/stamp.py`, from the commit after ec6d8b5). Before that, every sign-off run that extracted again started the ECO stages again: in t21's second `make signoff`, in the same build at ec6d8b5, the closure ECO ran again and gave ba578c19 byte for byte, and the B0 stages were running again when this was written. The change alters the keys of the stages that read SPEFs (closure ECO, B0 rounds, the top's views) once, so a build folder from before it runs them once more.
@@ -116,10 +116,10 @@ The bench (12 runs, with the directed parts for the three mends in backpressure,
 | `scripts/flat_timing.py` | flat setup and hold across the hierarchy, partition insertion delay against the top's registers | **fails** in t24 on the top from e513993's RTL: A0 hold -0.0 ps at FF (both modes) and `u_part0`'s insertion +30.0 ps at SS (both modes); B0 `u_part0`'s insertion +32.0 ps at SS (both modes); B0 at FF passes in both modes. It passed on t15 with p12 (t16, t19) and on t19's B0 with p14 |
 | `scripts/check_b0_delta.py` | the B0 delta on the first clock-tree database (B2) | passes at both levels (0.76%, 1.15%; t24) |
 | `scripts/check_b0_sdc.py` | the B0 SDCs set 10 ps of hold uncertainty and 110 ps of transition (B3) | passes on all four |
-| `scripts/count_untimed.tcl` | register clock pins that each repair session of the flow and the ECO leaves without a clock edge, per level, mode and corner | 0 in every repair session, and in the B0 rounds' figures and floors with the held gates opened (t20 at both levels, t21 at the partition) |
-| `scripts/gds_records.py` (`make gds-repeat`) | the partition's final database streamed twice gives one sha256, and differs from ORFS's dated stream in the dates alone | passes (t20, t21) |
-| `scripts/check_top_views.py` | the top's LEF against its database and `doc/pins/tandil_bmod.pins`: outline, signal pins, supplies, obstructions | passes on A0 (t20, t21) |
-| `scripts/check_standalone_sdc.py` | each stand-alone SDC in a plain OpenSTA session, without a warning, within 1 ps of the sign-off run's worst setup and hold per mode and corner | passes on the partition's A0 and B0 and the top's A0, each figure 0.000 ps apart (t21) |
+| `scripts/count_untimed.tcl` | register clock pins that each repair session of the flow and the ECO leaves without a clock edge, per level, mode and corner | 0 in every repair session, and in the B0 rounds' figures and floors with the held gates opened (t20 at both levels, t21 at the partition, t24 at both levels) |
+| `scripts/gds_records.py` (`make gds-repeat`) | the partition's final database streamed twice gives one sha256, and differs from ORFS's dated stream in the dates alone | passes (t20, t21, t24) |
+| `scripts/check_top_views.py` | the top's LEF against its database and `doc/pins/tandil_bmod.pins`: outline, signal pins, supplies, obstructions | passes on A0 and B0 (t24) |
+| `scripts/check_standalone_sdc.py` | each stand-alone SDC in a plain OpenSTA session, without a warning, within 1 ps of the sign-off run's worst setup and hold per mode and corner | passes at both levels and revisions, each of the 72 figures 0.000 ps apart (t24) |
 
 Each was seen to fail on a bad input.
 
