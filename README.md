@@ -25,7 +25,7 @@ State of release 1.0.1. t24 is `SIGNOFF_FLAGS=--release make signoff` at c8b36b7
 | top | B0 | sign-off run passes; flat timing fails | `signoff run signoff/tandil_bmod_b0.toml --release` | SIGNOFF PASS, 31 checks; setup +8.7 ps (func TT +169.9 ps against A0's +156.85, FF +218.8 against +211.43), hold +3.3 ps, 198.82 mW, 916 cells changed. The run inside `make signoff` had failed on t23's two pending goal rows alone (nothing failed under them), so the list was emptied (0f9b011) and the run made again by hand. Flat timing: `u_part0`'s port registers +32.0 ps after the top's at SS | t24: `7_b0.odb` f2725d11 (t23's byte for byte), GDS 11eb7652; release run by hand at 0f9b011 into `build/signoff/tandil_bmod_b0_release` |
 | both | A0, B0 | written; open while flat timing fails | `make handoff` | `doc/handoff_manifest.csv` lists 86 files, every row from a SIGNOFF PASS run | t24: `make handoff B0_TOP_RUN=build/signoff/tandil_bmod_b0_release` by hand at 0f9b011, after `make signoff` had written it from its failing B0 run |
 
-The bank's standard cells, as the sign-off runs count them in the A0 databases (t20): 4 x 30,882 in the partitions and 41,481 in the top, 164,989 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,475 + 34,373 = 140,273; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
+The bank's standard cells, as the sign-off runs count them in the A0 databases (t24): 4 x 30,882 in the partitions and 41,259 in the top, 164,787 in all, against the requirements' about 124,000 (4 x 26,000 + 20,000). After synthesis they are 4 x 26,329 + 34,480 = 139,796; the specification corrects the top's own size from 20,000 to 34,400 (Sizes, margins and timing budgets, Cells), and repair, clock tree, scan and hold buffers add the rest.
 
 A sign-off run counts one check more where the locked limits' source is beside the checkout: its `lock` check compares the limits with that source, and is not applicable in a checkout on its own. The counts below are those of a run with the source; a checkout on its own gives one less.
 
