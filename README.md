@@ -69,12 +69,12 @@ Figures are the sign-off runs' unless the last column names a script. The partit
 | top outline, channels and spine | at most 111,000 um2; channels at most 12 um, spine 12 um clear of the notch (B5) | 110,860 um2 bounding box; widest channel 12.00 um, spine 12.00 um | t15, t24, `scripts/check_targets.py` |
 | B0 delta (B2) | half of 3% added or resized on the first clock-tree database | partition 0.76%, top 1.15% | t24, `scripts/check_b0_delta.py` |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% / 0.43% at the stack points (B0 0.44%); top 1.14% VDD, 1.27% VSS from the bumps (B0 the same) | p12, p14, t24 |
-| symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t16, t18 |
-| DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t16, t18 |
-| partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12, t18 |
-| top's own size | about 20,000 cells (corrected to 34,400) | 34,583 after synthesis | t16 |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | p12, t16 |
-| coverage | 90% of lines and branches | passes at both levels | p12, t16 |
+| symbol rate (bench_symbol_msps) | at least 33.2 Msym/s | 33.2 | p12, t16, t18, t24 |
+| DAC rate (bench_dac_msps) | at least 1062 MS/s | 1062.5 | p12, t16, t18, t24 |
+| partition size | about 26,000 cells | 26,329 after synthesis at SPAN 12 | p12, t18, t24 |
+| top's own size | about 20,000 cells (corrected to 34,400) | 34,480 after synthesis | t24 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | p12, t24 |
+| coverage | 90% of lines and branches | passes at both levels | p12, t24 |
 
 ## Status
 
