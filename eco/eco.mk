@@ -59,16 +59,27 @@ ECO_TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(ECO_TOP) FLO
 
 eco-top: $(ECO_TOP)/eco.done
 
+# The round starts with the partition clock pins (eco/partition_clock.tcl): u_part0's own clock
+# cells take the next faster threshold, since t24's flat timing put its port registers 30.0 ps
+# after the top's registers that face them at SS. The repair then starts from that database.
+TOP_A0_CLOCK_SCRIPT = eco/partition_clock.tcl
+TOP_A0_CLOCK_SETTINGS = BMOD_ECO_FAST_PARTITION_CLOCKS=u_part0
+
 $(ECO_TOP)/eco.key: FORCE
-	@$(STAMP) $@ $(TOP_ROUTED_ODB) $(call eco_spefs,$(TOP_ROUTED_SPEF)) $(ECO_FILES) $(TOP_SDCS) \
-	  $(A0_PART_VIEWS)/bmod_partition_slow.lib $(A0_PART_VIEWS)/bmod_partition_fast.lib \
-	  flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS)"
+	@$(STAMP) $@ $(TOP_ROUTED_ODB) $(call eco_spefs,$(TOP_ROUTED_SPEF)) $(ECO_FILES) $(TOP_A0_CLOCK_SCRIPT) \
+	  $(TOP_SDCS) $(A0_PART_VIEWS)/bmod_partition_slow.lib $(A0_PART_VIEWS)/bmod_partition_fast.lib \
+	  flow/top/config.mk $(SETTINGS) "$(ECO_SETTINGS) $(TOP_A0_CLOCK_SETTINGS)"
 
 $(ECO_TOP)/eco.done: $(ECO_TOP)/eco.key
-	rm -f $(ECO_TOP_RESULTS)/7_eco.*
+	rm -f $(ECO_TOP_RESULTS)/7_eco.* $(ECO_TOP_RESULTS)/7_clock.*
+	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) run RUN_SCRIPT=$(TOP_A0_CLOCK_SCRIPT) \
+	  RUN_LOG_NAME_STEM=7_clock $(TOP_A0_CLOCK_SETTINGS) \
+	  BMOD_ECO_START=$(TOP_ROUTED_ODB) BMOD_ECO_SPEF=$(TOP_ROUTED_SPEF) BMOD_ECO_SDCS='$(TOP_SDCS)' \
+	  BMOD_ECO_RESULTS=$(ECO_TOP_RESULTS) BMOD_ECO_STEM=7_clock
+	grep "^figure" $(ECO_TOP)/logs/asap7/tandil_bmod/a0/7_clock.log
 	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) run RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) \
-	  BMOD_ECO_START=$(TOP_ROUTED_ODB) BMOD_ECO_SPEF=$(TOP_ROUTED_SPEF) BMOD_ECO_SDCS='$(TOP_SDCS)' \
+	  BMOD_ECO_START=$(ECO_TOP_RESULTS)/7_clock.odb BMOD_ECO_SPEF=$(TOP_ROUTED_SPEF) BMOD_ECO_SDCS='$(TOP_SDCS)' \
 	  BMOD_ECO_REPAIR='design setup hold' BMOD_ECO_RESULTS=$(ECO_TOP_RESULTS) BMOD_ECO_STEM=7_eco \
 	  BMOD_ECO_CLOCK_PORT=clk
 	$(ECO_TOP_ORFS) BMOD_PARTITION_VIEWS=$(A0_PART_VIEWS) do-gds
