@@ -35,14 +35,14 @@ tandil_bmod,core_area_um2,109287
 tandil_bmod,die_area_um2,110857
 tandil_bmod,excepted_endpoints,344
 tandil_bmod,exceptions,16
-tandil_bmod,hold_slack_ns,0.002981
+tandil_bmod,hold_slack_ns,0.003298
 tandil_bmod,max_delays_ns,0.9412
 tandil_bmod,period_ns,0.9412
-tandil_bmod,power_mw,198.549
-tandil_bmod,setup_slack_ns,0.004652
+tandil_bmod,power_mw,198.543
+tandil_bmod,setup_slack_ns,0.005152
 tandil_bmod,synth_cells,34480
 tandil_bmod,timed_endpoints,21971
-tandil_bmod,wire_length_um,337680
+tandil_bmod,wire_length_um,337684
 tandil_bmod_b0,b0_changed_cells,916
 tandil_bmod_b0,bench_dac_msps,1062.5
 tandil_bmod_b0,bench_symbol_msps,33.2
