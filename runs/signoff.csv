@@ -43,7 +43,7 @@ tandil_bmod,setup_slack_ns,0.005152
 tandil_bmod,synth_cells,34480
 tandil_bmod,timed_endpoints,21971
 tandil_bmod,wire_length_um,337684
-tandil_bmod_b0,b0_changed_cells,916
+tandil_bmod_b0,b0_changed_cells,907
 tandil_bmod_b0,bench_dac_msps,1062.5
 tandil_bmod_b0,bench_symbol_msps,33.2
 tandil_bmod_b0,cell_area_um2,5886.15
@@ -51,11 +51,11 @@ tandil_bmod_b0,core_area_um2,109287
 tandil_bmod_b0,die_area_um2,110857
 tandil_bmod_b0,excepted_endpoints,344
 tandil_bmod_b0,exceptions,16
-tandil_bmod_b0,hold_slack_ns,0.003277
+tandil_bmod_b0,hold_slack_ns,0.003108
 tandil_bmod_b0,max_delays_ns,0.9412
 tandil_bmod_b0,period_ns,0.9412
-tandil_bmod_b0,power_mw,198.784
-tandil_bmod_b0,setup_slack_ns,0.008698
+tandil_bmod_b0,power_mw,198.83
+tandil_bmod_b0,setup_slack_ns,0.009241
 tandil_bmod_b0,synth_cells,34480
 tandil_bmod_b0,timed_endpoints,21971
-tandil_bmod_b0,wire_length_um,339018
+tandil_bmod_b0,wire_length_um,338925
