@@ -90,7 +90,7 @@ figure                                                     value                
 =========================================================  ================================  ========================================
 port-register mean latency, FF / TT / SS                   130.6 / 157.4 / 204.0 ps          p12
 partition pins after route against their targets, FF / SS  +5 to +19 ps / -2 to -19 ps       t15
-partition port registers against the top's (window 30 ps)  +1.6 to +23.1 ps (u_part2 at SS)  t15 with p12, ``scripts/flat_timing.py``
+partition port registers against the top's (window 30 ps)  -2.7 to +19.7 ps (u_part0 at FF)  t25 with p12, ``scripts/flat_timing.py``
 port-register skew (limit 47.06 ps)                        8.1 ps                            p12
 clock-pin slew at TT (limit 60 ps)                         32.2 ps                           p12
 =========================================================  ================================  ========================================
@@ -167,4 +167,4 @@ The views keep the scan arcs without a condition on ``test_mode``, so the top's 
 Open items
 ----------
 
-- The top's B0 on t24's views passes its sign-off run (t24). Flat timing of the top with the partition fails at both revisions on ``u_part0``'s boundary (the top's note); the fix lies in the top's clock attachment or hold repair, not in the partition.
+- The top's B0 on t24's views passes its sign-off run (t25). Flat timing of the top with the partition passes at both revisions since the top's closure ECO takes ``u_part0``'s clock pin earlier (t25, the top's note); the partition was not changed for it.

@@ -3,7 +3,7 @@ Integration of the top level
 
 ``tandil_bmod`` is the hard block of tandil-bmod that the transmitter chip places beside its DAC interface block. Its L outline has a bounding box of 416.88 x 265.92 um in t15, and the DAC interface block sits in the southeast notch, facing the sample pins on the notch's inner edges. It holds the stream router, the AHB-Lite slave and its bridge, the frame plan with its two SRAMs, the sequencer, the polyphase channelizer and the DAC registers, and it places the four hardened partitions ``u_part0`` to ``u_part3``. ``clk`` (1.0625 GHz) clocks the core and the partitions, and ``hclk`` (250 MHz, asynchronous) clocks only the slave and the fabric half of the bridge.
 
-A0 is the closure ECO's result on the routed database of the top from e513993's RTL (``make eco-top``), laid out in t22 and rebuilt byte for byte in t24. B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t24, on the third round of the top's B0 ECO. Flat timing fails on this layout (Open items).
+A0 is the closure ECO's result on the routed database of the top from e513993's RTL (``make eco-top``), laid out in t22 and rebuilt byte for byte in t24; since t25 the closure ECO first takes the three clock cells in front of ``u_part0``'s clock pin one threshold faster (``eco/partition_clock.tcl``). B0 is a scripted ECO on that database under the B0 rules (10 ps of hold uncertainty, 110 ps of max transition), with logic, clock tree, ports, pins, pin order and outline frozen, on the partition's B0 views. Its figures come from the B0 sign-off run ``tandil_bmod_b0`` in t25, on the third round of the top's B0 ECO. Flat timing passes at both revisions (t25).
 
 Views and corners
 -----------------
@@ -30,7 +30,7 @@ stand-alone SDCs                 ``tandil_bmod_{func,shift}_``     ``tandil_bmod
 sign-off run                     ``build/signoff/top``             ``build/signoff/tandil_bmod_b0``
 ===============================  ================================  ============================================
 
-``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top's own views are written by ``make top-views`` (``flow/top/views.mk``) into ``build/views/top/A0`` and ``build/views/top/B0``: a LEF whose boundary is the L (an OVERLAP polygon, with obstructions on M1 to M9 over the L alone, so that the notch stays free for the DAC interface block), every signal pin on its layer and place, and the M9 straps, where the bumps land, as supply pins; and Liberty at slow, typical and fast with the clock pins' insertion delay. ``scripts/check_top_views.py`` compares the LEF with the database and the pin order. The views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 53.9 ps at A0 and 52.9 ps at B0, at SS (``doc/views/tandil_bmod_a0_port_arcs.txt`` and ``doc/views/tandil_bmod_b0_port_arcs.txt``, t24). The hand-off recipe takes both revisions' views, with each revision's insertion delays (``clock_insertion.txt``) and port-arc comparison (``port_arcs.txt``); the B0 views are written from the top's B0 database and its sign-off run. The top's clock insertion to its port registers in t24, from the pin without its driver, is 435 to 491 ps (mean 452 ps) at SS, 336 to 380 ps (350 ps) at TT and 279 to 316 ps (291 ps) at FF on ``clk``, and 57 to 64 ps, 44 to 49 ps and 36 to 40 ps on ``hclk``. At B0 (t24) ``clk`` is 435 to 483 ps (mean 452 ps) at SS, 336 to 374 ps (350 ps) at TT and 279 to 311 ps (291 ps) at FF, and ``hclk`` is as at A0. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
+``a0`` is ``build/eco/top/results/asap7/tandil_bmod/a0`` and ``b0`` is ``build/b0/top/results/asap7/tandil_bmod/b0``. The top's own views are written by ``make top-views`` (``flow/top/views.mk``) into ``build/views/top/A0`` and ``build/views/top/B0``: a LEF whose boundary is the L (an OVERLAP polygon, with obstructions on M1 to M9 over the L alone, so that the notch stays free for the DAC interface block), every signal pin on its layer and place, and the M9 straps, where the bumps land, as supply pins; and Liberty at slow, typical and fast with the clock pins' insertion delay. ``scripts/check_top_views.py`` compares the LEF with the database and the pin order. The views carry no derates, so their port arcs differ from the sign-off run's derated port paths by up to 53.9 ps at A0 and 53.5 ps at B0, at SS (``doc/views/tandil_bmod_a0_port_arcs.txt`` and ``doc/views/tandil_bmod_b0_port_arcs.txt``, t25). The hand-off recipe takes both revisions' views, with each revision's insertion delays (``clock_insertion.txt``) and port-arc comparison (``port_arcs.txt``); the B0 views are written from the top's B0 database and its sign-off run. The top's clock insertion to its port registers in t25, from the pin without its driver, is 435 to 491 ps (mean 452 ps) at SS, 336 to 380 ps (350 ps) at TT and 279 to 316 ps (291 ps) at FF on ``clk``, and 57 to 64 ps, 44 to 49 ps and 36 to 40 ps on ``hclk``. At B0 (t25) ``clk`` is 436 to 485 ps (mean 453 ps) at SS, 337 to 375 ps (351 ps) at TT and 280 to 312 ps (292 ps) at FF, and ``hclk`` is as at A0. Its GDS takes in the partition's layout of the same revision (p12's ``6_final.gds`` at A0, the B0 ECO's ``7_b0.gds`` at B0).
 
 The stand-alone SDCs serve a timer without the sign-off command, which the project's SDCs need for ``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``). ``scripts/write_standalone_sdc.py`` writes one per mode and corner from the project's SDC of that revision (a B0 SDC with its A0 SDC written in), with each budget's ``-reference_pin`` the register that the sign-off run chose at that corner (its ``timing/<mode>/<corner>/effective.sdc``), the session settings that the sign-off run makes (propagated clocks, on-chip variation), and in shift the held ``scan_en`` and ``test_mode`` set below the port on every pin that it reaches but the clock gates' own, since OpenSTA drops the kit clock gate's rising CLK to GCLK arc while either is held at 1. The writer refuses an SDC that differs from the one that the run read. ``make check-standalone-sdc`` (``scripts/check_standalone_sdc.py``) reads each one in a plain OpenSTA session with the hand-off netlist, that corner's SPEF, the kit's Liberty and the partition's views, fails on any warning, and holds the worst setup and hold to the sign-off run's within 1 ps and the count of registers without a clock to the run's.
 
@@ -84,7 +84,7 @@ A BUFx16f at the clock pin (``clk_port_buffer``) drives the tree, which the tree
 figure                                                     value                          run
 =========================================================  =============================  ========================================
 partition pins after route against their targets, FF / SS  +5 to +19 ps / -2 to -19 ps    t15
-partition port registers against the top's (window 30 ps)  -2.6 to +30.0 ps (fails)       t24 with p12, ``scripts/flat_timing.py``
+partition port registers against the top's (window 30 ps)  -2.7 to +19.7 ps                t25 with p12, ``scripts/flat_timing.py``
 port skew after the tree, FF / SS (estimated)              6.6 / 17.0 ps                  t15
 port skew after route, FF / SS (flow reports)              8.6 / 9.3 ps                   t15
 port skew in sign-off, SS / TT / FF (limit 47.06 ps)       16.4 / 17.7 / 17.3 ps          t15
@@ -139,33 +139,35 @@ The list is the layout as built. The specification, Pins, still places the strob
 Figures by revision
 -------------------
 
-A0 is t22's database after its closure ECO (``7_eco.odb`` e6a776fa), which ``make signoff`` rebuilt byte for byte in t24, whose release run passed there. B0 is t23's database after three ECO rounds (``7_b0.odb`` f2725d11), rebuilt byte for byte in t24 on the partition's new B0 views. Its bounds are counted on the 41,265 instances of the A0 database.
+A0 is t25's database after its closure ECO (``7_eco.odb`` 07718e13), on t22's routed database as t24 rebuilt it byte for byte. B0 is t25's database after three ECO rounds on it (``7_b0.odb`` d64d0933), on the partition's B0 views of t24. Its bounds are counted on the A0 database's instances: 41,266 (the B0 configuration's comment still gives t22's 41,265, which yields the same bounds).
 
 =========================================  ============================  ==================================
-figure                                     A0 (t22, t24)                 B0 (t23, t24)
+figure                                     A0 (t25)                      B0 (t25)
 =========================================  ============================  ==================================
-setup func SS / TT / FF                    +4.7 / +156.9 / +211.4 ps     +8.7 / +169.9 / +218.8 ps
-setup shift SS / TT / FF                   +178.4 / +369.6 / +476.1 ps   +214.0 / +390.6 / +487.6 ps
-hold at SS / FF (5 ps A0, 10 ps B0)        +3.0 / +3.15 ps               +4.0 / +3.3 ps
-worst max transition at SS (150 / 110 ps)  134.2 ps (``_47014_/B``)       99.9 ps (``wire5813/A``)
-cells added or resized (B0 at most 1,237)  227 by the closure ECO        817 added, 99 resized (916, 2.22%)
+setup func SS / TT / FF                    +5.2 / +155.9 / +211.4 ps     +9.2 / +169.0 / +218.8 ps
+setup shift SS / TT / FF                   +178.4 / +369.6 / +475.9 ps   +212.2 / +389.1 / +487.0 ps
+hold at SS / FF (5 ps A0, 10 ps B0)        +4.9 / +3.3 ps                +5.1 / +3.1 ps
+worst max transition at SS (150 / 110 ps)  134.2 ps (``_47014_/B``)       99.0 ps (``_54162_/A1``)
+cells added or resized (B0 at most 1,237)  228 by the closure ECO, and   806 added, 101 resized (907, 2.20%)
+                                           3 clock cells swapped
 cells moved (B0 at most 412)               5 by the closure ECO          29
 B0 delta on the first clock-tree database  1.15% (limit 1.5%)            n/a
 IR drop VDD / VSS (2.0%)                   1.14% / 1.27%                 1.14% / 1.27%
-port skew at SS, sign-off                  24.5 ps                       20.2 ps
-clock-pin slew at TT                       39.3 ps                       40.4 ps
-flat timing, setup at SS / hold at SS      +8.0 / +3.0 ps                +8.7 / +4.0 ps
-flat timing, hold at FF                    -0.0 ps (fails)               +1.0 ps
-``u_part0`` port registers against top's   +30.0 ps at SS (fails)        +32.0 ps at SS (fails)
-SLVT share (at most 28%)                   1.37%                         1.70%
+port skew at SS, sign-off                  24.5 ps                       20.3 ps
+clock-pin slew at TT                       39.3 ps                       40.0 ps
+flat timing, setup at SS / hold at SS      +8.0 / +4.9 ps                +9.2 / +5.1 ps
+flat timing, hold at FF                    +3.3 ps                       +1.3 ps
+partition port registers against top's     -2.7 to +16.0 ps at SS,       -3.2 to +17.9 ps at SS,
+                                           up to +19.7 ps at FF          up to +20.9 ps at FF
+SLVT share (at most 28%)                   1.37% (before the ECO)        1.71%
 power at TT                                198.5 mW                      198.8 mW
 scan shift simulation                      passes, five chains           passes, five chains
 =========================================  ============================  ==================================
 
-The figures are t24's sign-off runs' and steps' (``runs/t24.rst``). The top's B0 setup goals, A0's slack in each mode and corner, are met; t23's B0 missed them at func TT and FF by 0.37 ps, on the path from ``u_part0``'s view arc to ``scan_out[0]`` into its lockup latch, until the partition's B0 took its scan outputs one threshold faster (the partition's note).
+The figures are t25's sign-off runs' and steps' (``runs/t25.rst``), apart from the B0 delta, which reads the tree database (t24). The top's B0 setup goals, A0's slack in each mode and corner, are met; t23's B0 missed them at func TT and FF by 0.37 ps, on the path from ``u_part0``'s view arc to ``scan_out[0]`` into its lockup latch, until the partition's B0 took its scan outputs one threshold faster (the partition's note).
 
 Open items
 ----------
 
 - B0's ECO takes three rounds (t19, the third attempt). Its sessions read the kit's Liberty, where no clock reaches the registers behind the clock gates in shift mode (a probe on ``u_channelizer.u_polyphase.g_group[1].u_gate.u_icg``, t19); the sign-off run's copy of that Liberty drops the ``when`` condition of the gates' CLK to GCLK fall arc and times them. The third round's shift floor at TT, whose reference register is behind that gate, therefore judged nothing; the run's shift TT slack (+370.2 ps) is above A0's.
-- Flat timing fails on this layout. At A0, hold at FF is -0.0 ps on ``u_router.sym_data[58]`` into ``u_part0``'s port register ``sym_data_q[58]``, and ``u_part0``'s 207 port registers are clocked 30.0 ps at SS (25.1 ps at FF) after the 206 top registers that face them, against the 30 ps window; B0 reads +32.0 ps at SS. The top's run on the partition's views reads no hold path at FF under +3.15 ps. The top's layout before e513993 read at most +23.1 ps (t15).
+- The tree step aims all four partition clock pins at one target, from the mean arrival of all the top's registers (``flow/scripts/top_cts_attach.tcl``), while flat timing compares each partition with the top's registers that face it. On this layout that left ``u_part0``'s port registers 30.0 ps after those at SS and flat hold at FF at -0.0 ps into them (t24). The closure ECO's first step names ``u_part0`` and takes the three clock cells placed for its pin alone one threshold faster, 17.2 ps earlier late at the slow corner and 5.2 ps early at the fast one (t25). Aiming each pin at its own facing registers in the tree step needs a new top build from the tree step on, which was not run.

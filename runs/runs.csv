@@ -36,3 +36,4 @@ t20,2026-12-22,both,make signoff on a hand-started build at c1699dd (A0 database
 t21,2026-12-22,both,clean make signoff at fb1c650 (40 steps pass; every A0 database and both B0 databases byte for byte; all four release runs SIGNOFF PASS; stand-alone SDCs within 0.000 ps),1.9,0.0,3.0,0,0,5833.8,,
 t22,2026-12-23,both,make signoff at 4ffa502 with the mended top RTL (partition A0 and B0 byte for byte and SIGNOFF PASS; new top A0 SIGNOFF PASS after the record was renewed; top B0 built, its release run unfinished at the stop),4.7,0.0,3.0,0,0,5795.4,,
 t24,2026-12-23,both,make signoff at c8b36b7 from an empty build folder (every A0 database t22's and the top B0 t23's byte for byte; partition B0 with its scan outputs one threshold faster; partition A0 and B0 and top A0 release runs SIGNOFF PASS; the top B0 meets every setup goal; flat timing fails on the new top: A0 hold -0.0 ps at FF and u_part0 insertion +30.0 ps at SS),4.7,0.0,3.0,0,0,5795.4,,
+t25,2026-12-24,top,closure ECO with u_part0's clock cells one threshold faster then A0 and B0 again (top A0 and B0 release runs SIGNOFF PASS; flat timing passes in all 8 runs: A0 hold +3.3 ps at FF and u_part0 insertion +13.9 ps at SS),5.2,0.0,3.3,0,0,5795.4,,

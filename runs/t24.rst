@@ -114,7 +114,7 @@ The other partitions read +15.9, -2.6 and +16.0 ps at A0 SS. The hold miss at A0
                             3.5  364.1   library hold time
                                  0.0   slack (VIOLATED)
 
-The top's own A0 run, on the partition's views, reads no hold path at FF under +3.15 ps. ``u_part0``'s port registers are clocked 30 ps after the top's registers that feed them. That lengthens the hold requirement on exactly these paths, and t16's top, before e513993, read at most +23.1 ps. The tree's attachment (``flow/scripts/top_cts_attach.tcl``) aims every partition's clock pin at one target, from the mean arrival of all the top's registers less the views' port-register latency, while flat timing compares each partition with the 206 top registers that face it. In the tree step's estimate ``u_part0``'s pin came out 16.4 ps after its fast target and 21.1 ps before its slow one (``4_1_cts.log``), the latest of the four pins at both corners. The fix is the top's: its closure ECO either aims ``u_part0``'s clock pin a few picoseconds later, or repairs hold on the paths into the partitions to a margin that covers the difference between the views and flat timing. Either one changes the top's A0 database, and with it the A0 release run, the three B0 rounds and the B0 release run: about 3 hours on this machine, more than was left of the session.
+The top's own A0 run, on the partition's views, reads no hold path at FF under +3.15 ps. ``u_part0``'s port registers are clocked 30 ps after the top's registers that feed them. That lengthens the hold requirement on exactly these paths, and t16's top, before e513993, read at most +23.1 ps. The tree's attachment (``flow/scripts/top_cts_attach.tcl``) aims every partition's clock pin at one target, from the mean arrival of all the top's registers less the views' port-register latency, while flat timing compares each partition with the 206 top registers that face it. In the tree step's estimate ``u_part0``'s pin came out 16.4 ps after its fast target and 21.1 ps before its slow one (``4_1_cts.log``), the latest of the four pins at both corners. The fix is the top's: its closure ECO either aims ``u_part0``'s clock pin a few picoseconds earlier, or repairs hold on the paths into the partitions to a margin that covers the difference between the views and flat timing. Either one changes the top's A0 database, and with it the A0 release run, the three B0 rounds and the B0 release run: about 3 hours on this machine, more than was left of the session.
 
 Weaknesses and what was not done
 --------------------------------

@@ -1,4 +1,4 @@
-# tandil_bmod_b0: written by eco/eco_report.py from the sign-off runs build/signoff/top and build/signoff/tandil_bmod_b0_release
+# tandil_bmod_b0: written by eco/eco_report.py from the sign-off runs build/signoff/top and build/signoff/tandil_bmod_b0
 
 ## Verdicts
 before  PASS
@@ -6,21 +6,25 @@ after   PASS
 
 ## Worst setup slack (ps)
 mode   corner  before    after
-func   SS          4.7      8.7
-func   TT        156.8    169.9
+func   SS          5.2      9.2
+func   TT        155.9    169.0
 func   FF        211.4    218.8
-shift  SS        178.4    214.0
-shift  TT        369.6    390.6
-shift  FF        476.1    487.6
+shift  SS        178.4    212.2
+shift  TT        369.6    389.1
+shift  FF        475.9    487.0
 
 ## Counts
-start instances  41265
-added            817
-resized          99
+start instances  41266
+added            806
+resized          101
 moved            29
 removed          0
 
 ## Added (instance, cell)
+eco_slew6460 BUFx4_ASAP7_75t_L
+eco_slew6461 BUFx4_ASAP7_75t_L
+eco_slew6462 BUFx4_ASAP7_75t_L
+eco_slew6463 BUFx4_ASAP7_75t_L
 eco_slew6464 BUFx4_ASAP7_75t_L
 eco_slew6465 BUFx4_ASAP7_75t_L
 eco_slew6466 BUFx4_ASAP7_75t_L
@@ -87,10 +91,6 @@ eco_slew6526 BUFx4_ASAP7_75t_L
 eco_slew6527 BUFx4_ASAP7_75t_L
 eco_slew6528 BUFx4_ASAP7_75t_L
 eco_slew6529 BUFx4_ASAP7_75t_L
-eco_slew6530 BUFx4_ASAP7_75t_L
-eco_slew6531 BUFx4_ASAP7_75t_L
-eco_slew6532 BUFx4_ASAP7_75t_L
-eco_slew6533 BUFx4_ASAP7_75t_L
 hold6408 BUFx2_ASAP7_75t_R
 hold6409 BUFx2_ASAP7_75t_R
 hold6410 BUFx2_ASAP7_75t_R
@@ -143,248 +143,244 @@ hold6456 BUFx2_ASAP7_75t_R
 hold6457 BUFx2_ASAP7_75t_R
 hold6458 BUFx2_ASAP7_75t_R
 hold6459 BUFx2_ASAP7_75t_R
-hold6460 BUFx2_ASAP7_75t_R
-hold6461 BUFx2_ASAP7_75t_R
-hold6462 BUFx2_ASAP7_75t_R
-hold6463 BUFx2_ASAP7_75t_R
-hold6571 BUFx2_ASAP7_75t_R
-load_slew5765 BUFx3_ASAP7_75t_L
-load_slew5774 BUFx3_ASAP7_75t_L
-load_slew5776 BUFx2_ASAP7_75t_L
+hold6561 BUFx2_ASAP7_75t_R
+load_slew5766 BUFx3_ASAP7_75t_L
+load_slew5775 BUFx3_ASAP7_75t_L
 load_slew5777 BUFx2_ASAP7_75t_L
 load_slew5778 BUFx2_ASAP7_75t_L
 load_slew5779 BUFx2_ASAP7_75t_L
-load_slew5783 BUFx4f_ASAP7_75t_L
-load_slew5790 BUFx3_ASAP7_75t_L
-load_slew5797 BUFx2_ASAP7_75t_L
+load_slew5780 BUFx2_ASAP7_75t_L
+load_slew5784 BUFx4f_ASAP7_75t_L
+load_slew5791 BUFx3_ASAP7_75t_L
 load_slew5798 BUFx2_ASAP7_75t_L
-load_slew5799 BUFx3_ASAP7_75t_L
+load_slew5799 BUFx2_ASAP7_75t_L
 load_slew5800 BUFx3_ASAP7_75t_L
-load_slew5801 BUFx3_ASAP7_75t_SL
-load_slew5802 BUFx4f_ASAP7_75t_L
-load_slew5818 BUFx3_ASAP7_75t_L
+load_slew5801 BUFx3_ASAP7_75t_L
+load_slew5802 BUFx3_ASAP7_75t_SL
+load_slew5803 BUFx4f_ASAP7_75t_L
 load_slew5819 BUFx3_ASAP7_75t_L
 load_slew5820 BUFx3_ASAP7_75t_L
-load_slew5821 BUFx2_ASAP7_75t_SL
-load_slew5823 BUFx2_ASAP7_75t_L
-load_slew5825 BUFx3_ASAP7_75t_L
+load_slew5821 BUFx3_ASAP7_75t_L
+load_slew5822 BUFx2_ASAP7_75t_SL
+load_slew5824 BUFx2_ASAP7_75t_L
 load_slew5826 BUFx3_ASAP7_75t_L
-load_slew5830 BUFx3_ASAP7_75t_L
-load_slew5832 BUFx3_ASAP7_75t_SL
-load_slew5833 BUFx4f_ASAP7_75t_L
-load_slew5834 BUFx3_ASAP7_75t_SL
+load_slew5827 BUFx3_ASAP7_75t_L
+load_slew5831 BUFx3_ASAP7_75t_L
+load_slew5833 BUFx3_ASAP7_75t_SL
+load_slew5834 BUFx4f_ASAP7_75t_L
 load_slew5835 BUFx3_ASAP7_75t_SL
-load_slew5836 BUFx4f_ASAP7_75t_L
-load_slew5837 BUFx3_ASAP7_75t_SL
-load_slew5841 BUFx3_ASAP7_75t_L
-load_slew5862 BUFx3_ASAP7_75t_SL
-load_slew5864 BUFx3_ASAP7_75t_L
-load_slew5867 BUFx4f_ASAP7_75t_L
+load_slew5836 BUFx3_ASAP7_75t_SL
+load_slew5837 BUFx4f_ASAP7_75t_L
+load_slew5838 BUFx3_ASAP7_75t_SL
+load_slew5842 BUFx3_ASAP7_75t_L
+load_slew5863 BUFx3_ASAP7_75t_SL
+load_slew5865 BUFx3_ASAP7_75t_L
 load_slew5868 BUFx4f_ASAP7_75t_L
-load_slew5869 BUFx3_ASAP7_75t_L
-load_slew5871 BUFx3_ASAP7_75t_SL
-load_slew5872 BUFx2_ASAP7_75t_L
-load_slew5877 BUFx3_ASAP7_75t_L
+load_slew5869 BUFx4f_ASAP7_75t_L
+load_slew5870 BUFx3_ASAP7_75t_L
+load_slew5872 BUFx3_ASAP7_75t_SL
+load_slew5873 BUFx2_ASAP7_75t_L
 load_slew5878 BUFx3_ASAP7_75t_L
-load_slew5880 BUFx3_ASAP7_75t_SL
-load_slew5884 BUFx3_ASAP7_75t_SL
-load_slew5885 BUFx4f_ASAP7_75t_L
-load_slew5886 BUFx3_ASAP7_75t_SL
-load_slew5889 BUFx3_ASAP7_75t_L
-load_slew5891 BUFx2_ASAP7_75t_SL
-load_slew5897 BUFx3_ASAP7_75t_SL
-load_slew5898 BUFx2_ASAP7_75t_L
-load_slew5902 BUFx3_ASAP7_75t_L
-load_slew5903 BUFx3_ASAP7_75t_SL
-load_slew5906 BUFx4f_ASAP7_75t_L
-load_slew5908 BUFx3_ASAP7_75t_L
-load_slew5909 BUFx4f_ASAP7_75t_L
-load_slew5911 BUFx3_ASAP7_75t_L
+load_slew5879 BUFx3_ASAP7_75t_L
+load_slew5881 BUFx3_ASAP7_75t_SL
+load_slew5885 BUFx3_ASAP7_75t_SL
+load_slew5886 BUFx4f_ASAP7_75t_L
+load_slew5887 BUFx3_ASAP7_75t_SL
+load_slew5890 BUFx3_ASAP7_75t_L
+load_slew5892 BUFx2_ASAP7_75t_SL
+load_slew5898 BUFx3_ASAP7_75t_SL
+load_slew5899 BUFx2_ASAP7_75t_L
+load_slew5903 BUFx3_ASAP7_75t_L
+load_slew5904 BUFx3_ASAP7_75t_SL
+load_slew5907 BUFx4f_ASAP7_75t_L
+load_slew5909 BUFx3_ASAP7_75t_L
+load_slew5910 BUFx4f_ASAP7_75t_L
 load_slew5912 BUFx3_ASAP7_75t_L
 load_slew5913 BUFx3_ASAP7_75t_L
-load_slew5915 BUFx3_ASAP7_75t_L
+load_slew5914 BUFx3_ASAP7_75t_L
 load_slew5916 BUFx3_ASAP7_75t_L
-load_slew5918 BUFx4f_ASAP7_75t_L
-load_slew5919 BUFx3_ASAP7_75t_SL
-load_slew5921 BUFx3_ASAP7_75t_L
+load_slew5917 BUFx3_ASAP7_75t_L
+load_slew5919 BUFx4f_ASAP7_75t_L
+load_slew5920 BUFx3_ASAP7_75t_SL
 load_slew5922 BUFx3_ASAP7_75t_L
-load_slew5923 BUFx4f_ASAP7_75t_L
-load_slew5926 BUFx3_ASAP7_75t_L
-load_slew5928 BUFx4f_ASAP7_75t_L
-load_slew5929 BUFx3_ASAP7_75t_L
-load_slew5930 BUFx4f_ASAP7_75t_L
-load_slew5932 BUFx3_ASAP7_75t_L
-load_slew5934 BUFx3_ASAP7_75t_SL
-load_slew5937 BUFx3_ASAP7_75t_SL
-load_slew5938 BUFx4f_ASAP7_75t_L
-load_slew5939 BUFx3_ASAP7_75t_L
-load_slew5940 BUFx4f_ASAP7_75t_L
-load_slew5941 BUFx2_ASAP7_75t_SL
-load_slew5943 BUFx4f_ASAP7_75t_L
-load_slew5945 BUFx4f_ASAP7_75t_L
+load_slew5923 BUFx3_ASAP7_75t_L
+load_slew5924 BUFx4f_ASAP7_75t_L
+load_slew5927 BUFx3_ASAP7_75t_L
+load_slew5929 BUFx4f_ASAP7_75t_L
+load_slew5930 BUFx3_ASAP7_75t_L
+load_slew5931 BUFx4f_ASAP7_75t_L
+load_slew5933 BUFx3_ASAP7_75t_L
+load_slew5935 BUFx3_ASAP7_75t_SL
+load_slew5938 BUFx3_ASAP7_75t_SL
+load_slew5939 BUFx4f_ASAP7_75t_L
+load_slew5940 BUFx3_ASAP7_75t_L
+load_slew5941 BUFx4f_ASAP7_75t_L
+load_slew5942 BUFx2_ASAP7_75t_SL
+load_slew5944 BUFx4f_ASAP7_75t_L
 load_slew5946 BUFx4f_ASAP7_75t_L
-load_slew5948 BUFx3_ASAP7_75t_SL
-load_slew5949 BUFx4f_ASAP7_75t_L
-load_slew5950 BUFx3_ASAP7_75t_SL
-load_slew5952 BUFx3_ASAP7_75t_L
-load_slew5953 BUFx4f_ASAP7_75t_L
-load_slew5955 BUFx3_ASAP7_75t_L
-load_slew5965 BUFx2_ASAP7_75t_L
-load_slew5968 BUFx4f_ASAP7_75t_L
-load_slew5969 BUFx3_ASAP7_75t_L
-load_slew5970 BUFx2_ASAP7_75t_L
+load_slew5947 BUFx4f_ASAP7_75t_L
+load_slew5949 BUFx3_ASAP7_75t_SL
+load_slew5950 BUFx4f_ASAP7_75t_L
+load_slew5951 BUFx3_ASAP7_75t_SL
+load_slew5953 BUFx3_ASAP7_75t_L
+load_slew5954 BUFx4f_ASAP7_75t_L
+load_slew5956 BUFx3_ASAP7_75t_L
+load_slew5966 BUFx2_ASAP7_75t_L
+load_slew5969 BUFx4f_ASAP7_75t_L
+load_slew5970 BUFx3_ASAP7_75t_L
 load_slew5971 BUFx2_ASAP7_75t_L
-load_slew5973 BUFx4f_ASAP7_75t_L
-load_slew5974 BUFx3_ASAP7_75t_L
-load_slew5975 BUFx4f_ASAP7_75t_L
-load_slew5976 BUFx3_ASAP7_75t_SL
-load_slew5978 BUFx3_ASAP7_75t_SL
-load_slew5984 BUFx3_ASAP7_75t_L
-load_slew5986 BUFx3_ASAP7_75t_L
-load_slew5987 BUFx2_ASAP7_75t_SL
-load_slew5989 BUFx3_ASAP7_75t_L
+load_slew5972 BUFx2_ASAP7_75t_L
+load_slew5974 BUFx4f_ASAP7_75t_L
+load_slew5975 BUFx3_ASAP7_75t_L
+load_slew5976 BUFx4f_ASAP7_75t_L
+load_slew5977 BUFx3_ASAP7_75t_SL
+load_slew5979 BUFx3_ASAP7_75t_SL
+load_slew5985 BUFx3_ASAP7_75t_L
+load_slew5987 BUFx3_ASAP7_75t_L
+load_slew5988 BUFx2_ASAP7_75t_SL
 load_slew5990 BUFx3_ASAP7_75t_L
-load_slew5991 BUFx2_ASAP7_75t_SL
-load_slew5993 BUFx3_ASAP7_75t_L
-load_slew5995 BUFx3_ASAP7_75t_L
-load_slew5998 BUFx4f_ASAP7_75t_L
-load_slew5999 BUFx3_ASAP7_75t_L
-load_slew6001 BUFx3_ASAP7_75t_L
-load_slew6002 BUFx4f_ASAP7_75t_L
-load_slew6003 BUFx3_ASAP7_75t_SL
-load_slew6005 BUFx3_ASAP7_75t_L
-load_slew6007 BUFx3_ASAP7_75t_SL
-load_slew6008 BUFx4f_ASAP7_75t_L
-load_slew6011 BUFx3_ASAP7_75t_L
+load_slew5991 BUFx3_ASAP7_75t_L
+load_slew5992 BUFx2_ASAP7_75t_SL
+load_slew5994 BUFx3_ASAP7_75t_L
+load_slew5996 BUFx3_ASAP7_75t_L
+load_slew5999 BUFx4f_ASAP7_75t_L
+load_slew6000 BUFx3_ASAP7_75t_L
+load_slew6002 BUFx3_ASAP7_75t_L
+load_slew6003 BUFx4f_ASAP7_75t_L
+load_slew6004 BUFx3_ASAP7_75t_SL
+load_slew6006 BUFx3_ASAP7_75t_L
+load_slew6008 BUFx3_ASAP7_75t_SL
+load_slew6009 BUFx4f_ASAP7_75t_L
 load_slew6012 BUFx3_ASAP7_75t_L
 load_slew6013 BUFx3_ASAP7_75t_L
-load_slew6015 BUFx3_ASAP7_75t_L
-load_slew6017 BUFx4f_ASAP7_75t_L
-load_slew6021 BUFx3_ASAP7_75t_L
-load_slew6022 BUFx3_ASAP7_75t_SL
-load_slew6023 BUFx4f_ASAP7_75t_L
-load_slew6027 BUFx4f_ASAP7_75t_L
+load_slew6014 BUFx3_ASAP7_75t_L
+load_slew6016 BUFx3_ASAP7_75t_L
+load_slew6018 BUFx4f_ASAP7_75t_L
+load_slew6022 BUFx3_ASAP7_75t_L
+load_slew6023 BUFx3_ASAP7_75t_SL
+load_slew6024 BUFx4f_ASAP7_75t_L
 load_slew6028 BUFx4f_ASAP7_75t_L
-load_slew6030 BUFx3_ASAP7_75t_L
-load_slew6032 BUFx2_ASAP7_75t_SL
-load_slew6033 BUFx3_ASAP7_75t_L
-load_slew6036 BUFx2_ASAP7_75t_SL
-load_slew6039 BUFx3_ASAP7_75t_L
-load_slew6040 BUFx3_ASAP7_75t_SL
-load_slew6041 BUFx3_ASAP7_75t_L
-load_slew6042 BUFx2_ASAP7_75t_SL
-load_slew6044 BUFx3_ASAP7_75t_L
-load_slew6046 BUFx3_ASAP7_75t_L
-load_slew6048 BUFx4f_ASAP7_75t_L
-load_slew6049 BUFx3_ASAP7_75t_L
+load_slew6029 BUFx4f_ASAP7_75t_L
+load_slew6031 BUFx3_ASAP7_75t_L
+load_slew6033 BUFx2_ASAP7_75t_SL
+load_slew6034 BUFx3_ASAP7_75t_L
+load_slew6037 BUFx2_ASAP7_75t_SL
+load_slew6040 BUFx3_ASAP7_75t_L
+load_slew6041 BUFx3_ASAP7_75t_SL
+load_slew6042 BUFx3_ASAP7_75t_L
+load_slew6043 BUFx2_ASAP7_75t_SL
+load_slew6045 BUFx3_ASAP7_75t_L
+load_slew6047 BUFx3_ASAP7_75t_L
+load_slew6049 BUFx4f_ASAP7_75t_L
 load_slew6050 BUFx3_ASAP7_75t_L
-load_slew6051 BUFx3_ASAP7_75t_SL
-load_slew6052 BUFx3_ASAP7_75t_L
-load_slew6053 BUFx3_ASAP7_75t_SL
-load_slew6055 BUFx3_ASAP7_75t_SL
+load_slew6051 BUFx3_ASAP7_75t_L
+load_slew6052 BUFx3_ASAP7_75t_SL
+load_slew6053 BUFx3_ASAP7_75t_L
+load_slew6054 BUFx3_ASAP7_75t_SL
 load_slew6056 BUFx3_ASAP7_75t_SL
 load_slew6057 BUFx3_ASAP7_75t_SL
-load_slew6058 BUFx3_ASAP7_75t_L
+load_slew6058 BUFx3_ASAP7_75t_SL
 load_slew6059 BUFx3_ASAP7_75t_L
-load_slew6060 BUFx4f_ASAP7_75t_L
-load_slew6061 BUFx3_ASAP7_75t_SL
-load_slew6063 BUFx3_ASAP7_75t_L
+load_slew6060 BUFx3_ASAP7_75t_L
+load_slew6061 BUFx4f_ASAP7_75t_L
+load_slew6062 BUFx3_ASAP7_75t_SL
 load_slew6064 BUFx3_ASAP7_75t_L
-load_slew6066 BUFx3_ASAP7_75t_L
-load_slew6070 BUFx4f_ASAP7_75t_L
-load_slew6071 BUFx3_ASAP7_75t_SL
-load_slew6074 BUFx3_ASAP7_75t_L
-load_slew6076 BUFx3_ASAP7_75t_L
-load_slew6078 BUFx2_ASAP7_75t_SL
-load_slew6079 BUFx3_ASAP7_75t_L
-load_slew6080 BUFx3_ASAP7_75t_SL
-load_slew6082 BUFx2_ASAP7_75t_SL
-load_slew6084 BUFx2_ASAP7_75t_L
-load_slew6087 BUFx3_ASAP7_75t_L
-load_slew6088 BUFx3_ASAP7_75t_SL
-load_slew6090 BUFx2_ASAP7_75t_L
-load_slew6092 BUFx2_ASAP7_75t_L
+load_slew6065 BUFx3_ASAP7_75t_L
+load_slew6067 BUFx3_ASAP7_75t_L
+load_slew6071 BUFx4f_ASAP7_75t_L
+load_slew6072 BUFx3_ASAP7_75t_SL
+load_slew6075 BUFx3_ASAP7_75t_L
+load_slew6077 BUFx3_ASAP7_75t_L
+load_slew6079 BUFx2_ASAP7_75t_SL
+load_slew6080 BUFx3_ASAP7_75t_L
+load_slew6081 BUFx3_ASAP7_75t_SL
+load_slew6083 BUFx2_ASAP7_75t_SL
+load_slew6085 BUFx2_ASAP7_75t_L
+load_slew6088 BUFx3_ASAP7_75t_L
+load_slew6089 BUFx3_ASAP7_75t_SL
+load_slew6091 BUFx2_ASAP7_75t_L
 load_slew6093 BUFx2_ASAP7_75t_L
 load_slew6094 BUFx2_ASAP7_75t_L
-load_slew6096 BUFx3_ASAP7_75t_L
-load_slew6097 BUFx2_ASAP7_75t_L
-load_slew6098 BUFx3_ASAP7_75t_L
-load_slew6100 BUFx3_ASAP7_75t_L
-load_slew6104 BUFx2_ASAP7_75t_SL
-load_slew6105 BUFx2_ASAP7_75t_L
-load_slew6106 BUFx3_ASAP7_75t_L
-load_slew6107 BUFx2_ASAP7_75t_L
-load_slew6108 BUFx3_ASAP7_75t_L
+load_slew6095 BUFx2_ASAP7_75t_L
+load_slew6097 BUFx3_ASAP7_75t_L
+load_slew6098 BUFx2_ASAP7_75t_L
+load_slew6099 BUFx3_ASAP7_75t_L
+load_slew6101 BUFx3_ASAP7_75t_L
+load_slew6105 BUFx2_ASAP7_75t_SL
+load_slew6106 BUFx2_ASAP7_75t_L
+load_slew6107 BUFx3_ASAP7_75t_L
+load_slew6108 BUFx2_ASAP7_75t_L
 load_slew6109 BUFx3_ASAP7_75t_L
-load_slew6110 BUFx2_ASAP7_75t_L
-load_slew6112 BUFx3_ASAP7_75t_L
-load_slew6114 BUFx2_ASAP7_75t_SL
-load_slew6116 BUFx3_ASAP7_75t_L
-load_slew6118 BUFx2_ASAP7_75t_L
-load_slew6119 BUFx3_ASAP7_75t_L
+load_slew6110 BUFx3_ASAP7_75t_L
+load_slew6111 BUFx2_ASAP7_75t_L
+load_slew6113 BUFx3_ASAP7_75t_L
+load_slew6115 BUFx2_ASAP7_75t_SL
+load_slew6117 BUFx3_ASAP7_75t_L
+load_slew6119 BUFx2_ASAP7_75t_L
 load_slew6120 BUFx3_ASAP7_75t_L
-load_slew6121 BUFx2_ASAP7_75t_SL
-load_slew6122 BUFx4f_ASAP7_75t_L
-load_slew6124 BUFx3_ASAP7_75t_L
-load_slew6125 BUFx3_ASAP7_75t_SL
-load_slew6126 BUFx4f_ASAP7_75t_L
+load_slew6121 BUFx3_ASAP7_75t_L
+load_slew6122 BUFx2_ASAP7_75t_SL
+load_slew6123 BUFx4f_ASAP7_75t_L
+load_slew6125 BUFx3_ASAP7_75t_L
+load_slew6126 BUFx3_ASAP7_75t_SL
 load_slew6127 BUFx4f_ASAP7_75t_L
 load_slew6128 BUFx4f_ASAP7_75t_L
-load_slew6130 BUFx3_ASAP7_75t_L
-load_slew6135 BUFx2_ASAP7_75t_SL
-load_slew6137 BUFx4f_ASAP7_75t_L
-load_slew6139 BUFx3_ASAP7_75t_L
+load_slew6129 BUFx4f_ASAP7_75t_L
+load_slew6131 BUFx3_ASAP7_75t_L
+load_slew6136 BUFx2_ASAP7_75t_SL
+load_slew6138 BUFx4f_ASAP7_75t_L
 load_slew6140 BUFx3_ASAP7_75t_L
 load_slew6141 BUFx3_ASAP7_75t_L
 load_slew6142 BUFx3_ASAP7_75t_L
 load_slew6143 BUFx3_ASAP7_75t_L
-load_slew6144 BUFx2_ASAP7_75t_SL
-load_slew6145 BUFx3_ASAP7_75t_SL
-load_slew6147 BUFx3_ASAP7_75t_L
-load_slew6150 BUFx3_ASAP7_75t_L
+load_slew6144 BUFx3_ASAP7_75t_L
+load_slew6145 BUFx2_ASAP7_75t_SL
+load_slew6146 BUFx3_ASAP7_75t_SL
+load_slew6148 BUFx3_ASAP7_75t_L
 load_slew6151 BUFx3_ASAP7_75t_L
-load_slew6161 BUFx3_ASAP7_75t_L
-load_slew6166 BUFx3_ASAP7_75t_L
-load_slew6170 BUFx3_ASAP7_75t_L
-load_slew6172 BUFx3_ASAP7_75t_L
-load_slew6173 BUFx2_ASAP7_75t_L
+load_slew6152 BUFx3_ASAP7_75t_L
+load_slew6162 BUFx3_ASAP7_75t_L
+load_slew6167 BUFx3_ASAP7_75t_L
+load_slew6171 BUFx3_ASAP7_75t_L
+load_slew6173 BUFx3_ASAP7_75t_L
 load_slew6174 BUFx2_ASAP7_75t_L
-load_slew6178 BUFx4f_ASAP7_75t_L
-load_slew6181 BUFx4f_ASAP7_75t_L
+load_slew6175 BUFx2_ASAP7_75t_L
+load_slew6179 BUFx4f_ASAP7_75t_L
 load_slew6182 BUFx4f_ASAP7_75t_L
-load_slew6184 BUFx3_ASAP7_75t_SL
-load_slew6186 BUFx2_ASAP7_75t_SL
-load_slew6187 BUFx3_ASAP7_75t_L
+load_slew6183 BUFx4f_ASAP7_75t_L
+load_slew6185 BUFx3_ASAP7_75t_SL
+load_slew6187 BUFx2_ASAP7_75t_SL
 load_slew6188 BUFx3_ASAP7_75t_L
-load_slew6195 BUFx3_ASAP7_75t_L
-load_slew6205 BUFx2_ASAP7_75t_L
-load_slew6206 BUFx3_ASAP7_75t_L
-load_slew6208 BUFx2_ASAP7_75t_L
-load_slew6209 BUFx3_ASAP7_75t_L
-load_slew6210 BUFx4f_ASAP7_75t_L
-load_slew6213 BUFx3_ASAP7_75t_L
-load_slew6214 BUFx2_ASAP7_75t_L
+load_slew6189 BUFx3_ASAP7_75t_L
+load_slew6196 BUFx3_ASAP7_75t_L
+load_slew6206 BUFx2_ASAP7_75t_L
+load_slew6207 BUFx3_ASAP7_75t_L
+load_slew6209 BUFx2_ASAP7_75t_L
+load_slew6210 BUFx3_ASAP7_75t_L
+load_slew6211 BUFx4f_ASAP7_75t_L
+load_slew6214 BUFx3_ASAP7_75t_L
 load_slew6215 BUFx2_ASAP7_75t_L
-load_slew6217 BUFx3_ASAP7_75t_L
-load_slew6219 BUFx3_ASAP7_75t_SL
-load_slew6221 BUFx2_ASAP7_75t_L
-load_slew6226 BUFx2_ASAP7_75t_L
-load_slew6228 BUFx2_ASAP7_75t_L
-load_slew6230 BUFx2_ASAP7_75t_L
-load_slew6234 BUFx2_ASAP7_75t_L
-load_slew6238 BUFx3_ASAP7_75t_L
-load_slew6240 BUFx2_ASAP7_75t_L
-load_slew6242 BUFx2_ASAP7_75t_L
-load_slew6246 BUFx2_ASAP7_75t_L
-load_slew6248 BUFx2_ASAP7_75t_L
-load_slew6250 BUFx3_ASAP7_75t_L
-load_slew6252 BUFx2_ASAP7_75t_L
-load_slew6254 BUFx2_ASAP7_75t_L
-load_slew6256 BUFx3_ASAP7_75t_L
-load_slew6258 BUFx2_ASAP7_75t_L
-load_slew6260 BUFx2_ASAP7_75t_L
-load_slew6262 BUFx3_ASAP7_75t_L
-load_slew6264 BUFx3_ASAP7_75t_L
+load_slew6216 BUFx2_ASAP7_75t_L
+load_slew6218 BUFx3_ASAP7_75t_L
+load_slew6220 BUFx3_ASAP7_75t_SL
+load_slew6222 BUFx2_ASAP7_75t_L
+load_slew6227 BUFx2_ASAP7_75t_L
+load_slew6229 BUFx2_ASAP7_75t_L
+load_slew6231 BUFx2_ASAP7_75t_L
+load_slew6235 BUFx2_ASAP7_75t_L
+load_slew6239 BUFx3_ASAP7_75t_L
+load_slew6241 BUFx2_ASAP7_75t_L
+load_slew6243 BUFx2_ASAP7_75t_L
+load_slew6247 BUFx2_ASAP7_75t_L
+load_slew6249 BUFx2_ASAP7_75t_L
+load_slew6251 BUFx3_ASAP7_75t_L
+load_slew6253 BUFx2_ASAP7_75t_L
+load_slew6255 BUFx2_ASAP7_75t_L
+load_slew6257 BUFx3_ASAP7_75t_L
+load_slew6259 BUFx2_ASAP7_75t_L
+load_slew6261 BUFx2_ASAP7_75t_L
+load_slew6263 BUFx3_ASAP7_75t_L
+load_slew6265 BUFx3_ASAP7_75t_L
 load_slew6267 BUFx3_ASAP7_75t_L
 load_slew6270 BUFx3_ASAP7_75t_L
 load_slew6274 BUFx3_ASAP7_75t_L
@@ -428,228 +424,226 @@ load_slew6373 BUFx2_ASAP7_75t_L
 load_slew6374 BUFx2_ASAP7_75t_L
 load_slew6376 BUFx2_ASAP7_75t_L
 load_slew6407 BUFx2_ASAP7_75t_L
-load_slew6536 BUFx4f_ASAP7_75t_L
-load_slew6537 BUFx2_ASAP7_75t_SL
-load_slew6539 BUFx4f_ASAP7_75t_L
+load_slew6530 BUFx3_ASAP7_75t_L
+load_slew6531 BUFx4f_ASAP7_75t_L
+load_slew6532 BUFx2_ASAP7_75t_SL
+load_slew6533 BUFx3_ASAP7_75t_L
+load_slew6534 BUFx3_ASAP7_75t_L
+load_slew6535 BUFx3_ASAP7_75t_L
+load_slew6536 BUFx3_ASAP7_75t_L
+load_slew6537 BUFx3_ASAP7_75t_SL
+load_slew6538 BUFx3_ASAP7_75t_SL
+load_slew6539 BUFx3_ASAP7_75t_L
 load_slew6540 BUFx3_ASAP7_75t_L
-load_slew6541 BUFx3_ASAP7_75t_L
-load_slew6542 BUFx3_ASAP7_75t_L
 load_slew6543 BUFx3_ASAP7_75t_L
-load_slew6544 BUFx3_ASAP7_75t_SL
-load_slew6545 BUFx3_ASAP7_75t_SL
-load_slew6546 BUFx3_ASAP7_75t_L
-load_slew6547 BUFx3_ASAP7_75t_L
-load_slew6550 BUFx3_ASAP7_75t_L
-load_slew6551 BUFx2_ASAP7_75t_L
-load_slew6552 BUFx2_ASAP7_75t_L
-load_slew6554 BUFx3_ASAP7_75t_L
-load_slew6559 BUFx3_ASAP7_75t_L
-load_slew6562 BUFx2_ASAP7_75t_L
-load_slew6568 BUFx2_ASAP7_75t_L
-load_slew6569 BUFx2_ASAP7_75t_L
-wire5755 BUFx3_ASAP7_75t_L
-wire5756 BUFx2_ASAP7_75t_L
+load_slew6544 BUFx2_ASAP7_75t_L
+load_slew6545 BUFx2_ASAP7_75t_L
+load_slew6546 BUFx4f_ASAP7_75t_L
+load_slew6547 BUFx2_ASAP7_75t_SL
+load_slew6551 BUFx3_ASAP7_75t_L
+load_slew6554 BUFx2_ASAP7_75t_L
+wire5756 BUFx3_ASAP7_75t_L
 wire5757 BUFx2_ASAP7_75t_L
 wire5758 BUFx2_ASAP7_75t_L
-wire5759 BUFx3_ASAP7_75t_SL
+wire5759 BUFx2_ASAP7_75t_L
 wire5760 BUFx3_ASAP7_75t_SL
-wire5761 BUFx3_ASAP7_75t_L
+wire5761 BUFx3_ASAP7_75t_SL
 wire5762 BUFx3_ASAP7_75t_L
 wire5763 BUFx3_ASAP7_75t_L
 wire5764 BUFx3_ASAP7_75t_L
-wire5766 BUFx6f_ASAP7_75t_L
-wire5767 BUFx3_ASAP7_75t_L
+wire5765 BUFx3_ASAP7_75t_L
+wire5767 BUFx6f_ASAP7_75t_L
 wire5768 BUFx3_ASAP7_75t_L
 wire5769 BUFx3_ASAP7_75t_L
-wire5770 BUFx3_ASAP7_75t_SL
-wire5771 BUFx3_ASAP7_75t_L
-wire5772 BUFx2_ASAP7_75t_SL
-wire5773 BUFx2_ASAP7_75t_L
-wire5775 BUFx4f_ASAP7_75t_L
-wire5780 BUFx3_ASAP7_75t_SL
-wire5781 BUFx4f_ASAP7_75t_L
+wire5770 BUFx3_ASAP7_75t_L
+wire5771 BUFx3_ASAP7_75t_SL
+wire5772 BUFx3_ASAP7_75t_L
+wire5773 BUFx2_ASAP7_75t_SL
+wire5774 BUFx2_ASAP7_75t_L
+wire5776 BUFx4f_ASAP7_75t_L
+wire5781 BUFx3_ASAP7_75t_SL
 wire5782 BUFx4f_ASAP7_75t_L
-wire5784 BUFx3_ASAP7_75t_SL
-wire5785 BUFx3_ASAP7_75t_L
-wire5786 BUFx3_ASAP7_75t_SL
-wire5787 BUFx3_ASAP7_75t_L
-wire5788 BUFx3_ASAP7_75t_SL
+wire5783 BUFx4f_ASAP7_75t_L
+wire5785 BUFx3_ASAP7_75t_SL
+wire5786 BUFx3_ASAP7_75t_L
+wire5787 BUFx3_ASAP7_75t_SL
+wire5788 BUFx3_ASAP7_75t_L
 wire5789 BUFx3_ASAP7_75t_SL
-wire5791 BUFx4f_ASAP7_75t_L
+wire5790 BUFx3_ASAP7_75t_SL
 wire5792 BUFx4f_ASAP7_75t_L
 wire5793 BUFx4f_ASAP7_75t_L
-wire5794 BUFx3_ASAP7_75t_L
-wire5795 BUFx2_ASAP7_75t_L
-wire5796 BUFx6f_ASAP7_75t_L
-wire5803 BUFx3_ASAP7_75t_SL
-wire5804 BUFx3_ASAP7_75t_L
+wire5794 BUFx4f_ASAP7_75t_L
+wire5795 BUFx3_ASAP7_75t_L
+wire5796 BUFx2_ASAP7_75t_L
+wire5797 BUFx6f_ASAP7_75t_L
+wire5804 BUFx3_ASAP7_75t_SL
 wire5805 BUFx3_ASAP7_75t_L
 wire5806 BUFx3_ASAP7_75t_L
 wire5807 BUFx3_ASAP7_75t_L
 wire5808 BUFx3_ASAP7_75t_L
 wire5809 BUFx3_ASAP7_75t_L
-wire5810 BUFx3_ASAP7_75t_SL
+wire5810 BUFx3_ASAP7_75t_L
 wire5811 BUFx3_ASAP7_75t_SL
 wire5812 BUFx3_ASAP7_75t_SL
 wire5813 BUFx3_ASAP7_75t_SL
 wire5814 BUFx3_ASAP7_75t_SL
-wire5815 BUFx3_ASAP7_75t_L
-wire5816 BUFx3_ASAP7_75t_SL
-wire5817 BUFx3_ASAP7_75t_L
-wire5822 BUFx4f_ASAP7_75t_L
-wire5824 BUFx3_ASAP7_75t_L
-wire5827 BUFx6f_ASAP7_75t_L
-wire5828 BUFx4f_ASAP7_75t_L
-wire5829 BUFx3_ASAP7_75t_SL
-wire5831 BUFx3_ASAP7_75t_L
-wire5838 BUFx2_ASAP7_75t_SL
-wire5839 BUFx2_ASAP7_75t_L
-wire5840 BUFx4f_ASAP7_75t_L
-wire5842 BUFx4f_ASAP7_75t_L
+wire5815 BUFx3_ASAP7_75t_SL
+wire5816 BUFx3_ASAP7_75t_L
+wire5817 BUFx3_ASAP7_75t_SL
+wire5818 BUFx3_ASAP7_75t_L
+wire5823 BUFx4f_ASAP7_75t_L
+wire5825 BUFx3_ASAP7_75t_L
+wire5828 BUFx6f_ASAP7_75t_L
+wire5829 BUFx4f_ASAP7_75t_L
+wire5830 BUFx3_ASAP7_75t_SL
+wire5832 BUFx3_ASAP7_75t_L
+wire5839 BUFx2_ASAP7_75t_SL
+wire5840 BUFx2_ASAP7_75t_L
+wire5841 BUFx4f_ASAP7_75t_L
 wire5843 BUFx4f_ASAP7_75t_L
-wire5844 BUFx3_ASAP7_75t_L
-wire5845 BUFx2_ASAP7_75t_SL
+wire5844 BUFx4f_ASAP7_75t_L
+wire5845 BUFx3_ASAP7_75t_L
 wire5846 BUFx2_ASAP7_75t_SL
-wire5847 BUFx3_ASAP7_75t_SL
-wire5848 BUFx3_ASAP7_75t_L
-wire5849 BUFx3_ASAP7_75t_SL
-wire5850 BUFx3_ASAP7_75t_L
-wire5851 BUFx3_ASAP7_75t_SL
-wire5852 BUFx3_ASAP7_75t_L
-wire5853 BUFx3_ASAP7_75t_SL
-wire5854 BUFx3_ASAP7_75t_L
-wire5855 BUFx3_ASAP7_75t_SL
+wire5847 BUFx2_ASAP7_75t_SL
+wire5848 BUFx3_ASAP7_75t_SL
+wire5849 BUFx3_ASAP7_75t_L
+wire5850 BUFx3_ASAP7_75t_SL
+wire5851 BUFx3_ASAP7_75t_L
+wire5852 BUFx3_ASAP7_75t_SL
+wire5853 BUFx3_ASAP7_75t_L
+wire5854 BUFx3_ASAP7_75t_SL
+wire5855 BUFx3_ASAP7_75t_L
 wire5856 BUFx3_ASAP7_75t_SL
 wire5857 BUFx3_ASAP7_75t_SL
-wire5858 BUFx3_ASAP7_75t_L
-wire5859 BUFx3_ASAP7_75t_SL
-wire5860 BUFx3_ASAP7_75t_L
-wire5861 BUFx4f_ASAP7_75t_L
-wire5863 BUFx4f_ASAP7_75t_L
-wire5865 BUFx4f_ASAP7_75t_L
-wire5866 BUFx3_ASAP7_75t_SL
-wire5870 BUFx4f_ASAP7_75t_L
-wire5873 BUFx3_ASAP7_75t_L
-wire5874 BUFx6f_ASAP7_75t_L
-wire5875 BUFx4f_ASAP7_75t_L
+wire5858 BUFx3_ASAP7_75t_SL
+wire5859 BUFx3_ASAP7_75t_L
+wire5860 BUFx3_ASAP7_75t_SL
+wire5861 BUFx3_ASAP7_75t_L
+wire5862 BUFx4f_ASAP7_75t_L
+wire5864 BUFx4f_ASAP7_75t_L
+wire5866 BUFx4f_ASAP7_75t_L
+wire5867 BUFx3_ASAP7_75t_SL
+wire5871 BUFx4f_ASAP7_75t_L
+wire5874 BUFx3_ASAP7_75t_L
+wire5875 BUFx6f_ASAP7_75t_L
 wire5876 BUFx4f_ASAP7_75t_L
-wire5879 BUFx4f_ASAP7_75t_L
-wire5881 BUFx4f_ASAP7_75t_L
+wire5877 BUFx4f_ASAP7_75t_L
+wire5880 BUFx4f_ASAP7_75t_L
 wire5882 BUFx4f_ASAP7_75t_L
 wire5883 BUFx4f_ASAP7_75t_L
-wire5887 BUFx4f_ASAP7_75t_L
+wire5884 BUFx4f_ASAP7_75t_L
 wire5888 BUFx4f_ASAP7_75t_L
-wire5890 BUFx4f_ASAP7_75t_L
-wire5892 BUFx2_ASAP7_75t_SL
-wire5893 BUFx3_ASAP7_75t_L
-wire5894 BUFx2_ASAP7_75t_SL
-wire5895 BUFx3_ASAP7_75t_L
-wire5896 BUFx4f_ASAP7_75t_L
-wire5899 BUFx2_ASAP7_75t_L
-wire5900 BUFx4f_ASAP7_75t_L
+wire5889 BUFx4f_ASAP7_75t_L
+wire5891 BUFx4f_ASAP7_75t_L
+wire5893 BUFx2_ASAP7_75t_SL
+wire5894 BUFx3_ASAP7_75t_L
+wire5895 BUFx2_ASAP7_75t_SL
+wire5896 BUFx3_ASAP7_75t_L
+wire5897 BUFx4f_ASAP7_75t_L
+wire5900 BUFx2_ASAP7_75t_L
 wire5901 BUFx4f_ASAP7_75t_L
-wire5904 BUFx3_ASAP7_75t_SL
-wire5905 BUFx4f_ASAP7_75t_L
-wire5907 BUFx4f_ASAP7_75t_L
-wire5910 BUFx4f_ASAP7_75t_L
-wire5914 BUFx3_ASAP7_75t_L
-wire5917 BUFx3_ASAP7_75t_L
-wire5920 BUFx3_ASAP7_75t_L
-wire5924 BUFx4f_ASAP7_75t_L
+wire5902 BUFx4f_ASAP7_75t_L
+wire5905 BUFx3_ASAP7_75t_SL
+wire5906 BUFx4f_ASAP7_75t_L
+wire5908 BUFx4f_ASAP7_75t_L
+wire5911 BUFx4f_ASAP7_75t_L
+wire5915 BUFx3_ASAP7_75t_L
+wire5918 BUFx3_ASAP7_75t_L
+wire5921 BUFx3_ASAP7_75t_L
 wire5925 BUFx4f_ASAP7_75t_L
-wire5927 BUFx4f_ASAP7_75t_L
-wire5931 BUFx3_ASAP7_75t_L
-wire5933 BUFx4f_ASAP7_75t_L
-wire5935 BUFx6f_ASAP7_75t_L
-wire5936 BUFx4f_ASAP7_75t_L
-wire5942 BUFx4f_ASAP7_75t_L
-wire5944 BUFx4f_ASAP7_75t_L
-wire5947 BUFx4f_ASAP7_75t_L
-wire5951 BUFx4f_ASAP7_75t_L
-wire5954 BUFx4f_ASAP7_75t_L
-wire5956 BUFx3_ASAP7_75t_L
-wire5957 BUFx2_ASAP7_75t_SL
-wire5958 BUFx2_ASAP7_75t_L
-wire5959 BUFx3_ASAP7_75t_L
-wire5960 BUFx2_ASAP7_75t_SL
-wire5961 BUFx2_ASAP7_75t_L
-wire5962 BUFx3_ASAP7_75t_L
+wire5926 BUFx4f_ASAP7_75t_L
+wire5928 BUFx4f_ASAP7_75t_L
+wire5932 BUFx3_ASAP7_75t_L
+wire5934 BUFx4f_ASAP7_75t_L
+wire5936 BUFx6f_ASAP7_75t_L
+wire5937 BUFx4f_ASAP7_75t_L
+wire5943 BUFx4f_ASAP7_75t_L
+wire5945 BUFx4f_ASAP7_75t_L
+wire5948 BUFx4f_ASAP7_75t_L
+wire5952 BUFx4f_ASAP7_75t_L
+wire5955 BUFx4f_ASAP7_75t_L
+wire5957 BUFx3_ASAP7_75t_L
+wire5958 BUFx2_ASAP7_75t_SL
+wire5959 BUFx2_ASAP7_75t_L
+wire5960 BUFx3_ASAP7_75t_L
+wire5961 BUFx2_ASAP7_75t_SL
+wire5962 BUFx2_ASAP7_75t_L
 wire5963 BUFx3_ASAP7_75t_L
-wire5964 BUFx2_ASAP7_75t_L
-wire5966 BUFx2_ASAP7_75t_SL
-wire5967 BUFx3_ASAP7_75t_L
-wire5972 BUFx2_ASAP7_75t_L
-wire5977 BUFx4f_ASAP7_75t_L
-wire5979 BUFx3_ASAP7_75t_L
+wire5964 BUFx3_ASAP7_75t_L
+wire5965 BUFx2_ASAP7_75t_L
+wire5967 BUFx2_ASAP7_75t_SL
+wire5968 BUFx3_ASAP7_75t_L
+wire5973 BUFx2_ASAP7_75t_L
+wire5978 BUFx4f_ASAP7_75t_L
 wire5980 BUFx3_ASAP7_75t_L
 wire5981 BUFx3_ASAP7_75t_L
 wire5982 BUFx3_ASAP7_75t_L
-wire5983 BUFx4f_ASAP7_75t_L
-wire5985 BUFx4f_ASAP7_75t_L
-wire5988 BUFx4f_ASAP7_75t_L
-wire5992 BUFx4f_ASAP7_75t_L
-wire5994 BUFx4f_ASAP7_75t_L
-wire5996 BUFx4f_ASAP7_75t_L
+wire5983 BUFx3_ASAP7_75t_L
+wire5984 BUFx4f_ASAP7_75t_L
+wire5986 BUFx4f_ASAP7_75t_L
+wire5989 BUFx4f_ASAP7_75t_L
+wire5993 BUFx4f_ASAP7_75t_L
+wire5995 BUFx4f_ASAP7_75t_L
 wire5997 BUFx4f_ASAP7_75t_L
-wire6000 BUFx4f_ASAP7_75t_L
-wire6004 BUFx4f_ASAP7_75t_L
-wire6006 BUFx4f_ASAP7_75t_L
-wire6009 BUFx4f_ASAP7_75t_L
+wire5998 BUFx4f_ASAP7_75t_L
+wire6001 BUFx4f_ASAP7_75t_L
+wire6005 BUFx4f_ASAP7_75t_L
+wire6007 BUFx4f_ASAP7_75t_L
 wire6010 BUFx4f_ASAP7_75t_L
-wire6014 BUFx3_ASAP7_75t_L
-wire6016 BUFx3_ASAP7_75t_L
-wire6018 BUFx3_ASAP7_75t_L
-wire6019 BUFx4f_ASAP7_75t_L
+wire6011 BUFx4f_ASAP7_75t_L
+wire6015 BUFx3_ASAP7_75t_L
+wire6017 BUFx3_ASAP7_75t_L
+wire6019 BUFx3_ASAP7_75t_L
 wire6020 BUFx4f_ASAP7_75t_L
-wire6024 BUFx3_ASAP7_75t_L
-wire6025 BUFx4f_ASAP7_75t_L
+wire6021 BUFx4f_ASAP7_75t_L
+wire6025 BUFx3_ASAP7_75t_L
 wire6026 BUFx4f_ASAP7_75t_L
-wire6029 BUFx4f_ASAP7_75t_L
-wire6031 BUFx4f_ASAP7_75t_L
-wire6034 BUFx4f_ASAP7_75t_L
+wire6027 BUFx4f_ASAP7_75t_L
+wire6030 BUFx4f_ASAP7_75t_L
+wire6032 BUFx4f_ASAP7_75t_L
 wire6035 BUFx4f_ASAP7_75t_L
-wire6037 BUFx3_ASAP7_75t_L
-wire6038 BUFx4f_ASAP7_75t_L
-wire6043 BUFx4f_ASAP7_75t_L
-wire6045 BUFx3_ASAP7_75t_L
-wire6047 BUFx6f_ASAP7_75t_L
-wire6054 BUFx4f_ASAP7_75t_L
-wire6062 BUFx4f_ASAP7_75t_L
-wire6065 BUFx4f_ASAP7_75t_L
-wire6067 BUFx4f_ASAP7_75t_L
-wire6068 BUFx3_ASAP7_75t_SL
-wire6069 BUFx4f_ASAP7_75t_L
-wire6072 BUFx4f_ASAP7_75t_L
+wire6036 BUFx4f_ASAP7_75t_L
+wire6038 BUFx3_ASAP7_75t_L
+wire6039 BUFx4f_ASAP7_75t_L
+wire6044 BUFx4f_ASAP7_75t_L
+wire6046 BUFx3_ASAP7_75t_L
+wire6048 BUFx6f_ASAP7_75t_L
+wire6055 BUFx4f_ASAP7_75t_L
+wire6063 BUFx4f_ASAP7_75t_L
+wire6066 BUFx4f_ASAP7_75t_L
+wire6068 BUFx4f_ASAP7_75t_L
+wire6069 BUFx3_ASAP7_75t_SL
+wire6070 BUFx4f_ASAP7_75t_L
 wire6073 BUFx4f_ASAP7_75t_L
-wire6075 BUFx3_ASAP7_75t_L
-wire6077 BUFx3_ASAP7_75t_SL
-wire6081 BUFx3_ASAP7_75t_L
-wire6083 BUFx2_ASAP7_75t_L
-wire6085 BUFx6f_ASAP7_75t_L
+wire6074 BUFx4f_ASAP7_75t_L
+wire6076 BUFx3_ASAP7_75t_L
+wire6078 BUFx3_ASAP7_75t_SL
+wire6082 BUFx3_ASAP7_75t_L
+wire6084 BUFx2_ASAP7_75t_L
 wire6086 BUFx6f_ASAP7_75t_L
-wire6089 BUFx2_ASAP7_75t_L
-wire6091 BUFx3_ASAP7_75t_L
-wire6095 BUFx2_ASAP7_75t_L
-wire6099 BUFx4f_ASAP7_75t_L
-wire6101 BUFx4f_ASAP7_75t_L
+wire6087 BUFx6f_ASAP7_75t_L
+wire6090 BUFx2_ASAP7_75t_L
+wire6092 BUFx3_ASAP7_75t_L
+wire6096 BUFx2_ASAP7_75t_L
+wire6100 BUFx4f_ASAP7_75t_L
 wire6102 BUFx4f_ASAP7_75t_L
-wire6103 BUFx3_ASAP7_75t_L
-wire6111 BUFx4f_ASAP7_75t_L
-wire6113 BUFx3_ASAP7_75t_L
-wire6115 BUFx2_ASAP7_75t_L
-wire6117 BUFx2_ASAP7_75t_L
-wire6123 BUFx4f_ASAP7_75t_L
-wire6129 BUFx4f_ASAP7_75t_L
-wire6131 BUFx3_ASAP7_75t_L
-wire6132 BUFx4f_ASAP7_75t_L
+wire6103 BUFx4f_ASAP7_75t_L
+wire6104 BUFx3_ASAP7_75t_L
+wire6112 BUFx4f_ASAP7_75t_L
+wire6114 BUFx3_ASAP7_75t_L
+wire6116 BUFx2_ASAP7_75t_L
+wire6118 BUFx2_ASAP7_75t_L
+wire6124 BUFx4f_ASAP7_75t_L
+wire6130 BUFx4f_ASAP7_75t_L
+wire6132 BUFx3_ASAP7_75t_L
 wire6133 BUFx4f_ASAP7_75t_L
 wire6134 BUFx4f_ASAP7_75t_L
-wire6136 BUFx3_ASAP7_75t_L
-wire6138 BUFx3_ASAP7_75t_L
-wire6146 BUFx3_ASAP7_75t_L
-wire6148 BUFx4f_ASAP7_75t_L
+wire6135 BUFx4f_ASAP7_75t_L
+wire6137 BUFx3_ASAP7_75t_L
+wire6139 BUFx3_ASAP7_75t_L
+wire6147 BUFx3_ASAP7_75t_L
 wire6149 BUFx4f_ASAP7_75t_L
-wire6152 BUFx3_ASAP7_75t_L
+wire6150 BUFx4f_ASAP7_75t_L
 wire6153 BUFx3_ASAP7_75t_L
 wire6154 BUFx3_ASAP7_75t_L
 wire6155 BUFx3_ASAP7_75t_L
@@ -658,69 +652,69 @@ wire6157 BUFx3_ASAP7_75t_L
 wire6158 BUFx3_ASAP7_75t_L
 wire6159 BUFx3_ASAP7_75t_L
 wire6160 BUFx3_ASAP7_75t_L
-wire6162 BUFx3_ASAP7_75t_L
+wire6161 BUFx3_ASAP7_75t_L
 wire6163 BUFx3_ASAP7_75t_L
 wire6164 BUFx3_ASAP7_75t_L
-wire6165 BUFx3_ASAP7_75t_SL
-wire6167 BUFx3_ASAP7_75t_SL
-wire6168 BUFx4f_ASAP7_75t_L
-wire6169 BUFx3_ASAP7_75t_SL
-wire6171 BUFx3_ASAP7_75t_L
-wire6175 BUFx3_ASAP7_75t_L
+wire6165 BUFx3_ASAP7_75t_L
+wire6166 BUFx3_ASAP7_75t_SL
+wire6168 BUFx3_ASAP7_75t_SL
+wire6169 BUFx4f_ASAP7_75t_L
+wire6170 BUFx3_ASAP7_75t_SL
+wire6172 BUFx3_ASAP7_75t_L
 wire6176 BUFx3_ASAP7_75t_L
-wire6177 BUFx4f_ASAP7_75t_L
-wire6179 BUFx4f_ASAP7_75t_L
-wire6180 BUFx3_ASAP7_75t_L
-wire6183 BUFx4f_ASAP7_75t_L
-wire6185 BUFx4f_ASAP7_75t_L
-wire6189 BUFx4f_ASAP7_75t_L
-wire6190 BUFx3_ASAP7_75t_L
+wire6177 BUFx3_ASAP7_75t_L
+wire6178 BUFx4f_ASAP7_75t_L
+wire6180 BUFx4f_ASAP7_75t_L
+wire6181 BUFx3_ASAP7_75t_L
+wire6184 BUFx4f_ASAP7_75t_L
+wire6186 BUFx4f_ASAP7_75t_L
+wire6190 BUFx4f_ASAP7_75t_L
 wire6191 BUFx3_ASAP7_75t_L
-wire6192 BUFx6f_ASAP7_75t_L
-wire6193 BUFx2_ASAP7_75t_SL
-wire6194 BUFx3_ASAP7_75t_L
-wire6196 BUFx4f_ASAP7_75t_L
-wire6197 BUFx2_ASAP7_75t_SL
-wire6198 BUFx3_ASAP7_75t_L
-wire6199 BUFx2_ASAP7_75t_SL
-wire6200 BUFx3_ASAP7_75t_L
-wire6201 BUFx2_ASAP7_75t_SL
-wire6202 BUFx2_ASAP7_75t_L
-wire6203 BUFx3_ASAP7_75t_L
+wire6192 BUFx3_ASAP7_75t_L
+wire6193 BUFx6f_ASAP7_75t_L
+wire6194 BUFx2_ASAP7_75t_SL
+wire6195 BUFx3_ASAP7_75t_L
+wire6197 BUFx4f_ASAP7_75t_L
+wire6198 BUFx2_ASAP7_75t_SL
+wire6199 BUFx3_ASAP7_75t_L
+wire6200 BUFx2_ASAP7_75t_SL
+wire6201 BUFx3_ASAP7_75t_L
+wire6202 BUFx2_ASAP7_75t_SL
+wire6203 BUFx2_ASAP7_75t_L
 wire6204 BUFx3_ASAP7_75t_L
-wire6207 BUFx2_ASAP7_75t_L
-wire6211 BUFx3_ASAP7_75t_L
-wire6212 BUFx4f_ASAP7_75t_L
-wire6216 BUFx4f_ASAP7_75t_L
-wire6218 BUFx4f_ASAP7_75t_L
-wire6220 BUFx2_ASAP7_75t_L
-wire6222 BUFx3_ASAP7_75t_L
-wire6223 BUFx2_ASAP7_75t_SL
-wire6224 BUFx2_ASAP7_75t_L
+wire6205 BUFx3_ASAP7_75t_L
+wire6208 BUFx2_ASAP7_75t_L
+wire6212 BUFx3_ASAP7_75t_L
+wire6213 BUFx4f_ASAP7_75t_L
+wire6217 BUFx4f_ASAP7_75t_L
+wire6219 BUFx4f_ASAP7_75t_L
+wire6221 BUFx2_ASAP7_75t_L
+wire6223 BUFx3_ASAP7_75t_L
+wire6224 BUFx2_ASAP7_75t_SL
 wire6225 BUFx2_ASAP7_75t_L
-wire6227 BUFx2_ASAP7_75t_L
-wire6229 BUFx2_ASAP7_75t_L
-wire6231 BUFx3_ASAP7_75t_L
+wire6226 BUFx2_ASAP7_75t_L
+wire6228 BUFx2_ASAP7_75t_L
+wire6230 BUFx2_ASAP7_75t_L
 wire6232 BUFx3_ASAP7_75t_L
 wire6233 BUFx3_ASAP7_75t_L
-wire6235 BUFx3_ASAP7_75t_L
+wire6234 BUFx3_ASAP7_75t_L
 wire6236 BUFx3_ASAP7_75t_L
 wire6237 BUFx3_ASAP7_75t_L
-wire6239 BUFx3_ASAP7_75t_L
-wire6241 BUFx3_ASAP7_75t_L
-wire6243 BUFx3_ASAP7_75t_L
-wire6244 BUFx2_ASAP7_75t_L
-wire6245 BUFx3_ASAP7_75t_L
-wire6247 BUFx3_ASAP7_75t_L
-wire6249 BUFx3_ASAP7_75t_L
-wire6251 BUFx3_ASAP7_75t_L
-wire6253 BUFx3_ASAP7_75t_L
-wire6255 BUFx3_ASAP7_75t_L
-wire6257 BUFx3_ASAP7_75t_L
-wire6259 BUFx3_ASAP7_75t_L
-wire6261 BUFx3_ASAP7_75t_L
-wire6263 BUFx3_ASAP7_75t_L
-wire6265 BUFx3_ASAP7_75t_L
+wire6238 BUFx3_ASAP7_75t_L
+wire6240 BUFx3_ASAP7_75t_L
+wire6242 BUFx3_ASAP7_75t_L
+wire6244 BUFx3_ASAP7_75t_L
+wire6245 BUFx2_ASAP7_75t_L
+wire6246 BUFx3_ASAP7_75t_L
+wire6248 BUFx3_ASAP7_75t_L
+wire6250 BUFx3_ASAP7_75t_L
+wire6252 BUFx3_ASAP7_75t_L
+wire6254 BUFx3_ASAP7_75t_L
+wire6256 BUFx3_ASAP7_75t_L
+wire6258 BUFx3_ASAP7_75t_L
+wire6260 BUFx3_ASAP7_75t_L
+wire6262 BUFx3_ASAP7_75t_L
+wire6264 BUFx3_ASAP7_75t_L
 wire6266 BUFx3_ASAP7_75t_L
 wire6268 BUFx3_ASAP7_75t_L
 wire6269 BUFx3_ASAP7_75t_L
@@ -820,24 +814,19 @@ wire6403 BUFx3_ASAP7_75t_L
 wire6404 BUFx3_ASAP7_75t_L
 wire6405 BUFx3_ASAP7_75t_L
 wire6406 BUFx3_ASAP7_75t_L
-wire6534 BUFx4f_ASAP7_75t_L
-wire6535 BUFx3_ASAP7_75t_L
-wire6538 BUFx4f_ASAP7_75t_L
-wire6548 BUFx3_ASAP7_75t_L
-wire6549 BUFx4f_ASAP7_75t_L
-wire6553 BUFx2_ASAP7_75t_L
-wire6555 BUFx3_ASAP7_75t_L
-wire6556 BUFx3_ASAP7_75t_L
-wire6557 BUFx3_ASAP7_75t_L
-wire6558 BUFx2_ASAP7_75t_L
-wire6560 BUFx4f_ASAP7_75t_L
-wire6561 BUFx3_ASAP7_75t_L
-wire6563 BUFx2_ASAP7_75t_L
-wire6564 BUFx2_ASAP7_75t_L
-wire6565 BUFx2_ASAP7_75t_L
-wire6566 BUFx3_ASAP7_75t_L
-wire6567 BUFx2_ASAP7_75t_L
-wire6570 BUFx3_ASAP7_75t_L
+wire6541 BUFx3_ASAP7_75t_L
+wire6542 BUFx4f_ASAP7_75t_L
+wire6548 BUFx2_ASAP7_75t_L
+wire6549 BUFx3_ASAP7_75t_L
+wire6550 BUFx3_ASAP7_75t_L
+wire6552 BUFx4f_ASAP7_75t_L
+wire6553 BUFx3_ASAP7_75t_L
+wire6555 BUFx2_ASAP7_75t_L
+wire6556 BUFx2_ASAP7_75t_L
+wire6557 BUFx2_ASAP7_75t_L
+wire6558 BUFx3_ASAP7_75t_L
+wire6559 BUFx2_ASAP7_75t_L
+wire6560 BUFx3_ASAP7_75t_L
 
 ## Resized (instance, from, to)
 _36231_ NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_R
@@ -865,6 +854,7 @@ _44132_ BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R
 _44167_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _44334_ BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R
 _44518_ BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R
+_44555_ BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R
 _45651_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _45742_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _45869_ INVx2_ASAP7_75t_R INVx3_ASAP7_75t_R
@@ -877,9 +867,9 @@ _52474_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _54359_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _54491_ NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_R
 _54540_ NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_R
-_57670_ BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
+_57670_ BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL
 _57681_ AO221x2_ASAP7_75t_L AO221x2_ASAP7_75t_SL
-_57694_ BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL
+_57694_ BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
 _57721_ AO221x1_ASAP7_75t_L AO221x2_ASAP7_75t_R
 _57739_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _57751_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
@@ -892,6 +882,7 @@ _57889_ NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_R
 _57891_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _57897_ NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_R
 _57914_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
+_57930_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _57955_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _58301_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
 _58341_ INVx1_ASAP7_75t_L INVx2_ASAP7_75t_R
@@ -921,9 +912,11 @@ _61585_ INVx2_ASAP7_75t_R INVx3_ASAP7_75t_R
 _61589_ NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_R
 _61658_ NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_R
 input66 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-load_slew1181 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
 load_slew2232 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-wire1180 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
+wire1176 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+wire1177 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+wire2229 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+wire2230 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 wire2233 BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
 wire2234 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 wire2235 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
@@ -935,10 +928,8 @@ wire3096 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 wire3097 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 wire3098 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 wire3100 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-wire561 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-wire562 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-wire563 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-wire564 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+wire558 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+wire559 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
 
 ## Moved (instance, cell, from, to)
 _36231_ NAND2x2_ASAP7_75t_R (135.054 82.62 R0) (135.054 82.89 MX)
